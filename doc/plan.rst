@@ -1,0 +1,652 @@
+.. ===========================================================================
+.. plan.rst   Brambling-EHP implementation plan and floorplan
+.. ===========================================================================
+
+=================================
+Brambling-EHP implementation plan
+=================================
+
+1 Design
+========
+
+Brambling-EHP is the IPv6 extension-header parser in the ingress pipeline of
+a 400GbE router chip. The chip contains 16 of these blocks, one per port.
+Each block takes the head of every packet (its first 1 to 256 bytes, 64
+bytes per beat), walks the extension-header chain and the hop-by-hop and
+destination options, and looks the options, the upper-layer protocol and
+the routing type up in policy tables held per profile. Every beat leaves
+14 cycles after it entered, and the last beat of a head carries a 32-bit
+verdict.
+
+The block is one flat partition in ASAP7 of about 50,000 cells and 14 SRAM
+macros, clocked at 1.19 GHz. What is seen at its ports is given in the
+Brambling-EHP interface specification, which this plan does not restate.
+Where the two differ, the interface specification applies.
+
+The number of options looked up per beat (``OPTS_PER_BEAT``) sets the size
+of the block more than anything else. It is 4 and may be lowered to 3. The
+number of option policy table copies and the option limit follow it.
+
+The following names are used by the sign-off limits and are fixed.
+
+=======================  ==================================================
+Item                     Name
+=======================  ==================================================
+Top module and level     ``brambling``
+ECO revision             ``brambling_eco``
+Core clock               ``clk``, 0.840 ns
+Scan shift clock         ``scan_clk``, 4.000 ns
+Modes                    ``func``, ``shift``
+Head-in, head-out ports  ``in_*``, ``out_*``
+=======================  ==================================================
+
+2 Targets
+=========
+
+The targets of the specification are given in the following table.
+
+=========================  ================================================
+Target                     Value
+=========================  ================================================
+Setup corner               SS, 0.63 V, 100 C
+Hold corners               SS and FF
+Core clock ``clk``         0.840 ns (1.19 GHz)
+Clock uncertainty          25 ps setup, 10 ps hold
+Scan clock ``scan_clk``    4.000 ns (250 MHz), own pin, asynchronous to
+                           ``clk``
+Head-in input delay        340 ps maximum, 0 ps minimum
+Head-out output delay      380 ps maximum, 0 ps minimum
+Port driver and load       ``BUFx2_ASAP7_75t_R``, 4 fF
+SLVT cells                 at most 35% of all cells
+Outline                    2:1 rectangle at 48% starting utilization
+Routing layers             M1 to M7 for signals, M8 and M9 for power
+Static IR drop             at most 3% on each rail
+Macro power for IR drop    3 mW per 256x64 table, 2.5 mW per two-port macro
+Latency                    at most 14 cycles from the last head beat on
+                           head-in to the verdict on head-out
+Throughput                 595 Mpps and 609 Gb/s
+Cells                      about 50,000 planned, at most 100,000
+ECO                        at most 300 cells added or moved, with macros,
+                           power grid and clock tree frozen
+=========================  ================================================
+
+A period of 0.840 ns is 1.190 GHz. One 512-bit beat per cycle is then
+609.5 Gb/s, and one head every two cycles is 595.2 Mpps, the minimum-frame
+rate of 400GbE. The latency limit is met by construction when the head-out
+register is the 14th register after the head-in pins (section 3.2).
+
+3 Architecture
+==============
+
+3.1 Data flow
+-------------
+
+A beat is sampled into the head-in register and written into the head
+buffer at the next edge. It waits there while the chain and the options are
+resolved and looked up, and is read out so that it reaches the head-out
+register together with the verdict of its head.
+
+The header chain starts at byte 40 and every header of a well-formed chain
+starts on a multiple of 8 bytes, so a header can start in one of eight
+slots of a beat. A length decoder at each slot gives the successor of a
+header of every class that could start there. The chain network composes
+these over two ranks for every entry slot and entry class, and the chain
+carry then picks the one resolution that applies, in a loop of one cycle.
+
+Options are walked in the same way at byte granularity. The option network
+gives the exit of each of 65 entry bytes (the 64 lanes, and an option whose
+type byte ends the previous beat), and the option carry picks one exit per
+beat in its own loop of one cycle. Start masks, the selector and the type
+extraction then give up to ``OPTS_PER_BEAT`` option types per beat. These
+are looked up in their own table copies, together with the upper-layer
+protocol and the routing type. The first cause over the beats of a head
+sets the verdict. The rules for chains, options, causes and the verdict are
+those of the Brambling-EHP interface specification, sections 3 to 6.
+
+3.2 Pipeline ranks
+------------------
+
+Rank *k* is the register rank loaded *k* edges after the edge that samples
+a beat into rank 0. A beat on head-in in cycle *c* is on head-out in cycle
+*c* + 14, because the head-out register is rank 13. Only rank 0 and the
+reset register take inputs from ports. The ranks are given in the following
+table.
+
+====  ======================================================  =============================
+Rank  Work                                                    Unit
+====  ======================================================  =============================
+0     head-in register, reset register                        ``ingress_stage``
+1     head state, slot length decoders, byte option           ``chain_decoder``,
+      decoders, head buffer write                             ``option_network``,
+                                                              ``head_buffer``
+2     chain resolution (first half), option slot walks        ``chain_decoder``,
+                                                              ``option_network``
+3     chain resolution (second half), suffix network (first   ``chain_decoder``,
+      half)                                                   ``option_network``
+4     chain carry loop, suffix network (second half)          ``chain_carry``,
+                                                              ``option_network``
+5     option carry loop, chain results (header map,           ``option_carry``,
+      protocol, transport offset, routing type)               ``chain_carry``
+6     option start masks of slots 0 to 3, malformed checks    ``option_walk``
+7     option start masks of slots 4 to 7, malformed checks    ``option_walk``
+8     selector and option limit                               ``option_selector``
+9     option type extraction to table addresses,              ``option_selector``,
+      configuration commands                                  ``config_decoder``
+10    table read (the macros clock the address at this edge)  ``policy_lookup``
+11    profile select and read capture beside the tables       ``policy_lookup``
+12    first-cause merge over the beats of the head, head      ``verdict_merge``,
+      buffer read (the macros clock at this edge)             ``head_buffer``
+13    head-out register                                       ``egress_stage``
+====  ======================================================  =============================
+
+The bytes of a beat are needed up to rank 9, so the beat pipeline carries
+the 512 data bits through ranks 1 to 8. These 4,096 flip-flops are clock
+gated on the valid bit and placed in the slot columns under their lanes.
+The head buffer is written with the beat of rank 0 at edge 1 and read at
+edge 12 by a free-running pointer, which is a delay of 11 cycles. It is 64
+entries deep, so a read never meets a write on one address.
+
+Every rank is written for about 630 ps of logic and wire at SS (section 9),
+which is roughly 12 to 14 gate levels.
+
+4 Units
+=======
+
+Each unit is one module in its own file. The cell counts are the estimates
+of this plan and will be replaced by the counts of the first synthesis. The
+region is the floorplan region of section 7. The units are given in the
+following table.
+
+===================  ======================================  =====  ==============  =================
+Unit                 Work                                    Ranks  Region          Cells (estimate)
+===================  ======================================  =====  ==============  =================
+``option_network``   byte decoders, slot walks, suffix       1-4    slot columns    18,000
+                     network
+``option_carry``     option carry loop                       5      spine           1,500
+``option_walk``      start masks, malformed checks           6-7    slot columns    4,000
+``option_selector``  selector, option limit, type            8-9    spine           5,000
+                     extraction
+``chain_decoder``    slot length decoders, chain resolution  1-3    slot columns    3,000
+``chain_carry``      chain carry loop, chain results         4-5    spine           2,500
+``beat_pipeline``    beat bytes through ranks 1 to 8         1-8    slot columns    4,300
+``policy_lookup``    SRAM wrappers, profile select, capture  10-11  table channels  2,500
+``verdict_merge``    first-cause merge, verdict packing      12     spine           1,500
+``config_decoder``   configuration commands, read data       9      spine           1,200
+``head_buffer``      macro wrappers, pointers, output mux    1, 12  slot columns    1,500
+``ingress_stage``,   head-in and head-out registers,         0, 13  port band       3,000
+``egress_stage``     sideband pipeline, reset register
+``brambling``        top, clock mux, scan ports                     spine           100
+Wrappers             ``sram_256x64``, ``sram_64x64_2p``,                            0
+                     ``clock_gate``, ``clock_mux``
+===================  ======================================  =====  ==============  =================
+
+The sum is about 48,100 cells. Repair buffers, scan and the clock tree come
+on top of it.
+
+5 Memories
+==========
+
+The 14 macros are given in the following table. Sizes and pins are taken
+from the LEF of the kit and timing from its Liberty.
+
+=====================  =====  ===============  ==========  ===========  ==========  =============  =====
+Macro                  Count  Size (um)        Area (um2)  Signal pins  Read (ps)   Setup, hold    Power
+=====================  =====  ===============  ==========  ===========  ==========  =============  =====
+``fakeram_256x64``     6      16.72 x 42.00    702.2       139, M4,     218         50 ps, 50 ps   3 mW
+                                                           west edge
+``fakeregfile_64x64``  8      8.36 x 28.00     234.1       208, M4,     218         50 ps, 50 ps   2.5 mW
+                                                           west edge
+=====================  =====  ===============  ==========  ===========  ==========  =============  =====
+
+The six tables are the four option policy copies (indexed by option type),
+the upper-layer protocol table and the routing-type table. The eight
+two-port macros form the head buffer, one for each 8-byte slot, with the
+write masks tied high. The macros take 6,086 um2 in all.
+
+Both macros have a typical view only (0.7 V, 25 C). They are therefore
+timed with a 10% derate at every corner, which gives 240 ps from clock to
+read data and 55 ps of setup and hold, and every timing figure that depends
+on them is an estimate. The kit's simulation model of the two-port macro
+has the pins of a single-port memory, so the project keeps its own model
+with the pins of the LEF (``rclk``, ``wclk``, ``raddr_in``, ``waddr_in``,
+``ren_in``, ``wen_in``, ``wmask_in``).
+
+6 Clocks, reset and test
+========================
+
+6.1 Clocks and modes
+--------------------
+
+``clk`` and ``scan_clk`` meet in one ``clock_mux`` at the south pins, which
+is selected by ``scan_mode``. The modes are given in the following table.
+
+=========  =============  ===========  ============
+Mode       ``scan_mode``  ``scan_en``  Clock
+=========  =============  ===========  ============
+``func``   0              0            ``clk``
+``shift``  1              1            ``scan_clk``
+=========  =============  ===========  ============
+
+No register crosses between the two clocks, and they are timed as exclusive
+clocks behind the mux. ``scan_en`` is constant in both modes, so no capture
+mode is timed. The mux is a plain AND-OR select, so ``scan_mode`` must only
+change while both clocks are stopped.
+
+6.2 Reset
+---------
+
+``rst_n`` is sampled by one reset register on the port branch of the clock
+tree. Its output is the registered reset (``rst``, active high), which
+resets the control registers synchronously and has a full cycle to reach
+them. Data registers, the tables and the head buffer are not reset. The
+behaviour of the ports around a reset is given in the Brambling-EHP
+interface specification, section 9.
+
+6.3 Scan and clock gating
+-------------------------
+
+Every flip-flop is a scan flop with a synchronous reset in its data logic,
+because ASAP7 has no scan flop with an asynchronous reset. The flops are
+stitched into 16 chains of equal length by location after the first
+placement. The chains run from ``scan_in`` to ``scan_out`` on the south
+edge.
+
+The wide rank registers are clocked through ``clock_gate``, which holds the
+kit's integrated clock gate (``ICGx1_ASAP7_75t_R``). Its enable is the valid
+bit of the loading rank, and its test enable is ``scan_en``, so every gated
+flop shifts in the ``shift`` mode. The stock ASAP7 platform settings mark
+the integrated clock gates as cells not to use, so the flow must release
+this one. ``scan_en`` and ``rst`` are each given a buffer tree.
+
+6.4 Clock tree
+--------------
+
+The tree enters at the south centre, runs up the spine and branches east
+and west along the slot columns. The 1,120 head port registers (544 on
+head-in and 576 on head-out) hang on one balanced branch along the north
+edge. The reset register sits by its pin on the south edge and is balanced
+to the same mean arrival. At every corner the clock arrivals of all 1,121
+port registers must lie within 30 ps of their mean, and clock pin slew at
+the typical corner must stay within 60 ps.
+
+The clock pins of all 14 macros are leaves of the register tree, not of a
+separate macro tree, so they arrive close to the flip-flops. Hold into the
+macros is met by the clock to output of the launching flop at FF, with wire
+or a hold buffer for the rest (section 9), and no early clock is planned
+for them.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is sized so that cells and macros fill 48% of it, and the die is a
+2:1 rectangle with a margin of four rows (1.08 um) on every side. The cell
+area is the estimate of this plan (about 0.167 um2 per cell), and will be
+replaced by the area of the first synthesis, which sets the outline that is
+frozen with the RTL. The derivation is given in the following table.
+
+===============================  =========================================
+Quantity                         Value
+===============================  =========================================
+Cell area (estimate)             8,000 um2
+Macro area                       6 x 702.2 + 8 x 234.1 = 6,086 um2
+Core area needed at 48%          14,086 / 0.48 = 29,346 um2
+Die                              245.70 x 122.85 um
+Core                             243.54 x 120.69 um (4,510 sites, 447 rows)
+Starting utilization             47.9%
+===============================  =========================================
+
+Coordinates below are in um from the lower-left corner of the core and are
+snapped to the site (0.054 um) and row (0.27 um) grid. The floorplan script
+must derive them from the core it is given, so that they move with the
+outline.
+
+7.2 Spine and slot columns
+--------------------------
+
+The beat runs from west to east, with lane 0 at the west edge. It is cut
+into eight slot columns, one for each 8-byte slot, four on each side of a
+central spine. A slot column holds the pins of its lanes, their port
+registers, its head buffer macro, the slot decoders, the beat pipeline and
+its share of the option and chain networks. The spine holds the control,
+both carry loops, the selector, the configuration decoder and the verdict
+merge. The regions are given in the following table.
+
+=========================  ===========  ===========================
+Region                     Width (um)   West edge x (um)
+=========================  ===========  ===========================
+Slot column k, k = 0 to 3  25.38        25.38 k
+Spine                      40.50        101.52
+Slot column k, k = 4 to 7  25.38        142.02 + 25.38 (k - 4)
+=========================  ===========  ===========================
+
+With the cell estimate, the spine holds about 11,800 cells (1,970 um2) in
+the 2,820 um2 that it has outside the table row and the port band, a
+density of about 70%. The slot columns hold about 5,130 um2 of cells in
+15,160 um2, about 34%. The placer is expected to spread the spine logic
+into the neighbouring columns, and the first placement is the check. If the
+spine stays too dense there, it is widened. At about 59 um it reaches 48%,
+and the columns are then 23.1 um wide, just above the 23.0 um that their
+pins need (section 7.4).
+
+7.3 Macro rows
+--------------
+
+The head buffer macros form a row near the north edge, so that the 512-bit
+write and read buses stay short, and the tables form a row along the south
+edge. All macros have a halo of 2 um.
+
+Each head buffer macro is centred in its column in R0, so its pins face
+west. Its lower-left corner lies at the west edge of column k plus 8.53 um
+and at y = 85.59 um, which puts its top 7.10 um below the north edge of the
+core. That is the 2 um halo and a port band of 18 rows (4.86 um), which
+holds the 1,120 head port registers and their port buffers at about 41%
+density.
+
+The tables stand on the south edge (y = 0 to 42.00 um) in three facing
+pairs. Their x ranges in um are given in the following table.
+
+======================  ================  ================  ================
+Pair                    West table (MY)   Pin channel       East table (R0)
+======================  ================  ================  ================
+Option copies 0 and 1   33.61 to 50.33    50.33 to 62.33    62.33 to 79.05
+Upper layer, routing    99.05 to 115.77   115.77 to 127.77  127.77 to 144.49
+Option copies 2 and 3   164.49 to 181.21  181.21 to 193.21  193.21 to 209.93
+======================  ================  ================  ================
+
+In each pair the western table is mirrored so that both pin edges face one
+channel of 12 um between them, which holds the profile select and read
+capture of the two tables. The centre pair sits on the spine, and the other
+two pairs leave 20 um to it. The three channels hold about 420 um2 of cells
+in about 1,010 um2 of rows (about 41%), which leaves room for the ECO
+(section 11). The band between the two macro rows
+runs from y = 42.00 to 85.59 um (43.59 um) and holds the decode networks,
+spread by slot.
+
+The rows between neighbouring head buffer macros are 13.0 um long, and
+those in the table channels 8 um. The stock tap insertion leaves rows
+shorter than about 14 um beside a macro without taps, so the floorplan
+script places the taps in these rows itself, to keep every cell within
+30 um of a tap.
+
+7.4 Pins
+--------
+
+Both head buses share the north edge on M5, which is 1,120 pins over the
+243.54 um of the core, an average pitch of 0.217 um (4.5 tracks of the
+0.048 um M5 pitch). The order follows the lanes. Lanes 0 to 31 run from the
+west corner, then come the head-in sideband, the head-out sideband and the
+verdict over the spine, then lanes 32 to 63. The in and out bits of each
+lane are interleaved bit by bit, so the 128 pins of a slot column lie over
+that column at an average of 0.198 um.
+
+The M5 straps of the power grid (section 8) take 9 of every 45 M5 tracks
+(2.16 um), so pins are placed on the 36 free tracks of each strap pitch,
+with at least 3 tracks (0.144 um) between neighbours. A column takes 11
+pins per strap pitch, and at most 12 fit, which sets the smallest column
+width at 128 / 12 x 2.16 = 23.0 um.
+
+Clocks, reset and the scan ports (37 pins) are on the south edge at the
+spine, also on M5.
+
+7.5 East-west tracks
+--------------------
+
+Both decode networks are bound by wire across the beat. The macros block
+M1 to M4, and M5 and M7 run north to south, so east-west wires use M2, M4
+and M6 in the cell rows and only M6 over a macro. The horizontal track
+density is given in the following table, from the pitches of the
+technology LEF.
+
+=====================  =========  ===================================  ===========
+Layer                  Pitch      Taken by power                       Tracks/um
+=====================  =========  ===================================  ===========
+M2                     0.036 um   1 of the 7 tracks of a row (rail)    22.2
+M4                     0.048 um   none                                 20.8
+M6                     0.064 um   4 tracks under each M8 strap, for    14.9
+                                  the via stacks
+M6, head buffer row    0.064 um   none                                 15.6
+=====================  =========  ===================================  ===========
+
+The fewest tracks cross the beat at a cut that passes through a head buffer
+macro and a table (in slot columns 1, 2, 5 and 6). The tracks at such a cut
+are given in the following table.
+
+===========================  ==========  =====  =====  =====  =====
+Band                         Height      M2     M4     M6     Sum
+===========================  ==========  =====  =====  =====  =====
+Port band                    7.10 um     158    148    106    412
+Head buffer row              28.00 um    0      0      437    437
+Band between the macro rows  43.59 um    969    908    649    2,526
+Table row                    42.00 um    0      0      625    625
+Total                                    1,127  1,056  1,817  4,000
+===========================  ==========  =====  =====  =====  =====
+
+M2 is left to local wiring and to short hops between neighbouring slots,
+because its resistance makes it slow over the beat. The long wires are
+therefore planned on M4 and M6, which give 2,873 tracks, or 2,155 after the
+25% that the global router keeps in reserve.
+
+The wires that cross a cut are estimated from the data flow of section 3,
+assuming that each network passes the results from beyond the cut across it
+once and that the carries select in the slots, so that only the carried
+value goes out and the selected result comes back. The suffix results run
+from east to west, so the western half of the beat carries more. The
+estimate for the two busiest cuts is given in the following table.
+
+===================================  ============  ===========  ==========================================
+Wires                                East of       West edge    Basis
+                                     column 0      of spine
+===================================  ============  ===========  ==========================================
+Option suffix network                504           288          9-bit exit of each entry byte beyond
+                                                                the cut (56 or 32 bytes)
+Chain resolution                     700           400          20 bits (exit position, exit class,
+                                                                visited slots) for 5 classes at each
+                                                                slot beyond the cut
+Chain and option carry fan-out       48            48           12 and 7 bits out, 20 and 9 bits back
+Selector                             24            96           start bit in and selection back,
+                                                                3 bits per byte west of the cut
+Option type extraction               32            32           four 8-bit buses
+Configuration                        24            152          command lanes 0 to 2, entry data and
+                                                                read data in lanes 8 to 15
+Control and causes                   40            60           beat sideband, malformed causes
+Total (estimate)                     1,372         1,076
+===================================  ============  ===========  ==========================================
+
+The busiest cuts lie at the west end of the beat, and in slot column 1
+such a cut also passes through a macro and a table. Its 1,372 wires take
+64% of the reserved M4 and M6 tracks, and 48% of their raw count. The share is high enough that the
+first global route is the check, with overflow read by layer at these cuts.
+If it overflows, the chain resolution is the first candidate to narrow,
+since it carries the most wires.
+
+The carried values also cross half the beat within their loop. Out and
+back over 121 um of buffered M6 costs about 2 x 60 ps at SS (estimate, from
+the platform's 11.9 ohm and 0.18 fF per um of M6), which is charged to the
+carry loops in section 9.
+
+8 Power grid
+============
+
+8.1 Layers
+----------
+
+The grid is built from the rails up to a mesh whose M9 straps are the
+supply pins of the block. M6 carries no straps, and over the head buffer
+row no via stack passes through it, because there it is the only layer that
+crosses the beat. An M8 pair is placed just outside each edge of that row.
+The grid is given in the following table.
+
+===========================  ============  ==================  ===============================
+Layer                        Width (um)    Pitch (um)          Use
+===========================  ============  ==================  ===============================
+M1, M2                       0.018         0.54 per net        rails on every row boundary
+M5                           0.120         2.16 per pair       straps over the cell rows
+M5                           0.504         four per net over   macro grid, joined to the M4
+                                           each macro          power pins of the macro
+M8                           0.48          10.8 per pair       horizontal mesh
+M9                           0.48          10.8 per pair       vertical mesh, supply pins
+===========================  ============  ==================  ===============================
+
+M2 joins M5 through a via stack at every crossing. M5 joins M8 through
+stacks of four cuts per level at every crossing outside the head buffer
+row. Inside that row the M5 straps of the cells and of the head buffer
+macros reach M8 only at the two pairs beside the row, about 34 um apart.
+
+8.2 IR drop
+-----------
+
+The supply at the setup corner is 0.63 V, so a drop of 3% is 18.9 mV on
+each rail (21.0 mV at the typical 0.70 V). The drop is taken at the power
+of the workload, which is 38 mW of macros (6 x 3 mW + 8 x 2.5 mW) and an
+estimated 40 to 80 mW of cells until the workload power is measured. At
+0.63 V that is 60 mA for the macros and up to 127 mA for the cells. The
+drop is measured from the M9 pins, so the 3% is the share of this block
+alone.
+
+The worst point is expected among the cells beside the head buffer macros,
+where the M5 straps run 34 um with no connection to M8. The budget for that
+path is given in the following table. The figures are estimates from the
+platform's resistances and 80 mW of cells, spread at 5.45 uA/um2 over the
+rows.
+
+==============================================  ===========
+Part of the path                                Drop (mV)
+==============================================  ===========
+M1 and M2 rails between M5 straps               0.05
+M2 to M5 via stacks                             0.3
+M5 straps across the head buffer row            6.6
+M5 to M8 via stacks at the edge of the row      1.9
+M8 and M9 mesh from the M9 pins                 10.0
+Total                                           18.9
+==============================================  ===========
+
+The head buffer macros draw 4.0 mA each through four 0.504 um straps per
+net, which gives about 3.9 mV along the straps and 1.8 mV in their via
+stacks, well within the same budget. The tables meet M8 every 10.8 um, so
+their drop is smaller.
+
+9 Timing budgets
+================
+
+The budgets at SS, with the 5% derate on cells and wires, a scan flop clock
+to output of about 110 ps and a setup of about 30 ps, are given in the
+following table. Port registers may be clocked up to 30 ps from the mean,
+which the port budgets count from.
+
+==================================  ========================================  ==============================
+Path                                Arithmetic (ps)                           Budget
+==================================  ========================================  ==============================
+Register to register                (840 - 25 - 30) / 1.05 - 110, less about  about 630 ps of logic and wire
+                                    10 of derate on separate clock branches
+Head-in pin to rank 0               (840 - 340 - 25 - 30 - 30) / 1.05         395 ps for the port buffer and
+                                                                              about 5 um of wire
+Rank 13 to head-out pin             (840 - 380 - 25 - 30) / 1.05 - 110        276 ps for the port buffer and
+                                                                              wire
+Rank 9 to table address             (840 - 25 - 55) / 1.05 - 110              614 ps for wire from the spine
+                                                                              to the tables
+Table read to capture               (840 - 25 - 240 - 30) / 1.05              519 ps for the profile select
+                                                                              and the channel wire
+Head buffer read to rank 13         (840 - 25 - 240 - 30) / 1.05              519 ps for the output mux and
+                                                                              wire to the port band
+Carry loops                         630 - 2 x 60 of fan-out and return        about 510 ps of select logic
+Hold into macros at FF              50 x 1.1 + 10 = 65 needed                 about 30 ps of wire or hold
+                                                                              buffer beyond a clock to
+                                                                              output of about 35 ps
+Hold at head-in registers at FF     10 + up to 30 of late clock               up to 40 ps of port buffer
+                                                                              and wire
+==================================  ========================================  ==============================
+
+The macro figures (240 ps read, 55 ps setup and hold) are estimates, as
+section 5 says. The FF clock to output is that of the kit's Liberty at
+light load.
+
+A long path is fixed in the RTL while the placed slack at SS, with scan
+flops, clock gates, derates and uncertainty in, is worse than -42 ps (5% of
+the period). Every timing exception carries a written reason.
+
+10 Verification and sign-off
+============================
+
+10.1 Testbench runs
+-------------------
+
+The self-checking testbench (``tb/brambling_tb.sv``) is written from the
+Brambling-EHP interface specification against the reference model. Every
+run first writes all 768 table entries. The runs are given in the following
+table.
+
+=========================  ================================================
+Run                        Covers
+=========================  ================================================
+``test=workload``          sustained traffic, with ``FIGURE head_rate_mpps``,
+                           ``FIGURE beat_rate_gbps`` and
+                           ``FIGURE verdict_latency_cycles`` measured at the
+                           pins, and the activity for power
+``test=chain``             the chain walk, header classes, fragments,
+                           routing headers and No Next Header
+``test=options``           the option walk, selection and option limit
+``test=ends``              heads that end inside a header, causes from
+                           absent bytes, the window and cause order
+``test=config``            configuration writes and reads, and their order
+                           against lookups
+``test=reset``             reset in traffic, idle head-out and the first
+                           cycle after reset
+``test=sequence``          head sequences, gaps and beats outside a head
+``test=random``            random heads against the model, with
+                           ``seed=1`` and ``seed=2``
+=========================  ================================================
+
+The workload figures are held to the goals of the sign-off limits
+(``bench_head_rate_mpps`` at least 595, ``bench_beat_rate_gbps`` at least
+609, ``bench_verdict_latency_cycles`` at most 14).
+
+10.2 Checks
+-----------
+
+The sign-off command ``signoff`` is configured for the base revision and
+for the ECO revision, whose configuration adds a frozen table. The project
+adds its own scripts for the targets that the command does not measure.
+These scripts are planned and do not exist yet. The checks are given in the
+following table.
+
+==============================================  ===============================  =====================
+Check                                           By                               When
+==============================================  ===============================  =====================
+Testbench on the RTL, design and lock           sign-off command                 CI, every landing
+Mutants                                         sign-off command                 CI, from the first
+                                                                                 passing testbench
+Coverage                                        sign-off command                 CI, from RTL freeze
+Flow through global placement, early sign-off   flow, sign-off command,          CI
+on it, equivalence of its netlist to the RTL    equivalence checker
+Utilization, keep-outs, pin sides and order,    ``scripts/check_floorplan``      CI
+macro orientation, chains, routing layers
+Gate simulation, equivalence, timing in both    sign-off command                 ``make signoff``
+modes at SS and FF with extracted parasitics,
+clocks, electrical, layout, IR drop, DRC, LVS,
+goals
+Scan shift simulation through all 16 chains     own script                       ``make signoff``
+Four-state reset simulation, no control         own script                       ``make signoff``
+output unknown after reset
+SLVT share at most 35%                          own script                       ``make signoff``
+Outline 2:1 and 48% starting utilization        own script                       ``make signoff``
+ECO cells added or moved, at most 300           own script                       ECO run
+==============================================  ===============================  =====================
+
+Until one sign-off run passes at both revisions, every miss is listed in
+``signoff/pending`` with its figure. No flow run has been made yet, so every
+figure in this plan that depends on the cells or the layout is an estimate.
+
+11 ECO readiness
+================
+
+The ECO gives an option whose policy entry reads default the action coded
+in the top two bits of its type, with the reason codes kept for it in the
+Brambling-EHP interface specification, section 5.1. It needs the option
+type bits at ranks 10 and 11 (about 16 flip-flops), a multicast flag per
+head carried beside the profile, and about 60 gates, which is about 100
+cells with repair against the limit of 300. Room for them is kept in the
+table channels (about 41% full) and along the profile pipeline in the
+spine, and their flops join existing clock leaves and scan chains.

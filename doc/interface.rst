@@ -401,6 +401,9 @@ register, whose output is the block's reset. The following holds.
 * The policy tables and the head buffer keep their contents.
 * A reset that falls while a head is partly out cuts it. Head-out then
   shows a start with no end.
+* Whether a configuration write takes effect is not specified when its
+  beat is still in the pipeline at the edge that first samples ``rst_n``
+  low. The host must not reset the block with a write in flight.
 
 10 Test ports
 =============

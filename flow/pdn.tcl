@@ -1,0 +1,83 @@
+# ===========================================================================
+# pdn.tcl   Power grid: rails, M5 straps, M8 and M9 mesh
+# ===========================================================================
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set plan  [floorplan_geometry $block]
+
+# ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width [dict get $plan m5_width] -spacing [dict get $plan m5_spacing] \
+  -pitch [dict get $plan m5_pitch] -offset [dict get $plan m5_offset]
+
+# M8 pairs stand 10.8 um apart but leave out the head buffer row, with a
+# pair just outside each edge of it. No M5 to M8 via stack then lands over
+# the row, whose M6 tracks are the only east-west wiring across the beat
+# there. VDD and VSS lie 5.4 um apart, as on M9.
+set band_bottom [dict get $plan core_uy]
+set band_top    [dict get $plan core_ly]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    set band_bottom [expr {min($band_bottom, [$box yMin] / double([dict get $plan dbu]) - 2.0)}]
+    set band_top    [expr {max($band_top, [$box yMax] / double([dict get $plan dbu]) + 2.0)}]
+  }
+}
+set width  0.48
+set pitch  10.8
+set pair   [expr {$pitch / 2 + $width}]
+set core_ly [dict get $plan core_ly]
+set below  [expr {$band_bottom - 0.4 - $pair - $core_ly}]
+set offset [expr {round(fmod($below, $pitch) / 0.08) * 0.08}]
+add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
+  -offset $offset -number_of_straps [expr {int(($below - $offset) / $pitch) + 1}]
+set above  [expr {ceil(($band_top + 0.4 - $core_ly) / 0.08) * 0.08}]
+set pairs_above [expr {int(([dict get $plan core_uy] - $core_ly - $above - $pair) / $pitch) + 1}]
+if {$pairs_above > 0} {
+  add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
+    -offset $above -number_of_straps $pairs_above
+}
+add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 2.0
+
+# Cut pitches above M5 keep the via arrays within the V6, V7 and V8
+# spacing rules, which the default arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------------
+# Macro grids
+# ---------------------------------------------------------------------------
+
+# The macros' supply pins run east-west on M4. Each table gets four M5
+# straps per net of its own across them, which meet M8 above it. The grids
+# cut the core straps 1.8 um from a macro, inside its 2 um halo, so that
+# the first rail beyond the halo still meets them.
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.8 1.8 1.8 1.8}
+add_pdn_stripe -grid tables -layer M5 -width 0.504 -spacing 1.584 -pitch 4.18 -offset 0.5
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
+
+# Straps of a macro grid end at the macro, and over the head buffer row
+# there is no M8 to meet. The head buffer macros therefore join the core's
+# own M5 straps, which run on through the row to the M8 pairs beside it.
+define_pdn_grid -name head_buffer -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.8 1.8 1.8 1.8}
+add_pdn_connect -grid head_buffer -layers {M4 M5}

@@ -1,0 +1,199 @@
+# ===========================================================================
+# flow.mk   Synthesis, floorplan, power grid and placement targets
+# ===========================================================================
+
+# Included by the top Makefile, from the project's root. A stage runs again
+# only when the content of its inputs changes: each stage has a stamp that
+# holds a hash of its input files, settings and the stamp before it, and
+# the stamp's date moves only when that hash does. The layout tool's own
+# log of each stage is in build/flow/brambling/logs.
+
+include tools/tools.mk
+
+FLOW_THREADS ?= 6
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD   := build/flow/brambling
+STAMPS       := $(FLOW_BUILD)/stamps
+
+FLOW_RTL ?= rtl/brambling_pkg.sv $(filter-out rtl/brambling_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ---------------------------------------------------------------------------
+# Libraries at SS
+# ---------------------------------------------------------------------------
+
+FLOW_VT  := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+vt_tag    = $(patsubst %VT,%,$(1))
+LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+
+FLOW_LIBS := $(foreach vt,$(FLOW_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# The platform's own list is set after the design's settings, so ours goes
+# on the command line. It bars the cells that synthesis bars.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ---------------------------------------------------------------------------
+# Stamps
+# ---------------------------------------------------------------------------
+
+# $(call stamp,STAGE,FILES,WORDS)
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(filter %.sha,$(2))
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# The RTL is copied first, so that the equivalence check reads the very
+# sources that were synthesized.
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_RTL := $(addprefix $(SYNTH_DIR)/source/,$(FLOW_RTL))
+
+$(eval $(call stamp,synth,$(FLOW_RTL) constraints/brambling_func.sdc tools/synth.tcl flow/report_units.tcl,$(call synthesize,X,Y)))
+
+$(SYNTH_DIR)/brambling.v: $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/source
+	cp --parents $(FLOW_RTL) $(SYNTH_DIR)/source
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_RTL))
+	REPORT_LEFS="$(FLOW_LEFS)" REPORT_NETLIST=$@ REPORT_OUT=$(SYNTH_DIR)/units.txt \
+	  $(LAYOUT_RUN) flow/report_units.tcl > $(SYNTH_DIR)/units.log 2>&1
+	cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_DIR)/brambling.v
+.PHONY: synth
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+
+ORFS_WORK    := $(CURDIR)/$(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/brambling/base
+DEFS         := $(FLOW_BUILD)/def
+REPORTS      := $(FLOW_BUILD)/reports
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  FLOW_DIR=$(CURDIR)/flow CONSTRAINTS_DIR=$(CURDIR)/constraints \
+  SYNTH_NETLIST=$(CURDIR)/$(SYNTH_DIR)/brambling.v OUTLINE_MK=$(CURDIR)/$(FLOW_BUILD)/outline.mk \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# $(call orfs,LOG,TARGETS): flow steps, with the tail of the log on failure
+orfs = mkdir -p $(FLOW_BUILD)/logs && $(ORFS) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+  || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+
+# $(call report_place,MODE): timing at SS, area and checks of the placed design
+report_place = REPORT_DIR=$(REPORTS)/place_$(1) REPORT_DB=$(ORFS_RESULTS)/3_place.odb REPORT_LIBS="$(FLOW_LIBS)" \
+  REPORT_SDC=constraints/brambling_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYOUT_RUN) flow/report_place.tcl > $(REPORTS)/place_$(1).log 2>&1 || { tail -5 $(REPORTS)/place_$(1).log; exit 1; }
+
+# $(call write_def,STAGE)
+write_def = DEF_DB=$(ORFS_RESULTS)/$(1).odb DEF_OUT=$(DEFS)/$(1).def \
+  $(LAYOUT_RUN) flow/write_def.tcl > $(DEFS)/$(1).log 2>&1
+
+# Floorplan: outline, pins, scan flops, macros and taps
+$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk flow/outline.tcl flow/geometry.tcl \
+  flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl constraints/brambling_func.sdc,$(ORFS) $(FLOW_LEFS)))
+
+$(ORFS_RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/brambling.v
+	rm -rf $(ORFS_WORK) $(FLOW_BUILD)/logs && mkdir -p $(DEFS) $(REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) OUTLINE_LEFS="$(filter-out %tech_1x_201209.lef,$(FLOW_LEFS))" \
+	  OUTLINE_NETLIST=$(SYNTH_DIR)/brambling.v OUTLINE_OUT=$(FLOW_BUILD)/outline.mk \
+	  $(LAYOUT_RUN) flow/outline.tcl > $(FLOW_BUILD)/outline.log 2>&1
+	cat $(FLOW_BUILD)/outline.mk
+	$(call orfs,floorplan,do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell)
+	$(call write_def,2_3_floorplan_tapcell)
+
+floorplan: $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb
+.PHONY: floorplan
+
+# Power grid
+$(eval $(call stamp,pdn,$(STAMPS)/floorplan.sha flow/pdn.tcl flow/pdn_check.tcl))
+
+$(DEFS)/2_floorplan.def: $(STAMPS)/pdn.sha $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb
+	$(call orfs,pdn,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	$(call write_def,2_floorplan)
+
+pdn: $(DEFS)/2_floorplan.def
+.PHONY: pdn
+
+# Placement: global placement, scan stitching, repair, detailed placement
+$(eval $(call stamp,place,$(STAMPS)/pdn.sha flow/scan_stitch.tcl flow/supply_connect.tcl \
+  flow/report_place.tcl flow/picture.tcl constraints/brambling_shift.sdc))
+
+$(DEFS)/3_place.def: $(STAMPS)/place.sha $(DEFS)/2_floorplan.def
+	$(call orfs,place,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call write_def,3_place)
+	$(call report_place,func)
+	$(call report_place,shift)
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$@ PICTURE_OUT=$(REPORTS)/place_func/placement.png \
+	  $(PICTURE_RUN) flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+	cat $(REPORTS)/place_func/summary.txt
+	{ printf "place  %s  " "$$(cut -c1-12 $(STAMPS)/synth.sha)"; \
+	  awk '{printf "%s %s  ", $$1, $$2}' $(REPORTS)/place_func/summary.txt; echo; } >> $(FLOW_BUILD)/../runs.txt
+
+place: $(DEFS)/3_place.def
+.PHONY: place
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+EQUIV_DIR := $(FLOW_BUILD)/equivalence
+
+$(eval $(call stamp,equivalence,$(STAMPS)/place.sha flow/write_netlist.tcl tools/tools.mk))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha $(DEFS)/3_place.def
+	NETLIST_DB=$(ORFS_RESULTS)/3_place.odb NETLIST_OUT=$(FLOW_BUILD)/3_place.v \
+	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(FLOW_BUILD)/3_place_netlist.log 2>&1
+	$(call equivalence,$(EQUIV_DIR),$(FLOW_BUILD)/3_place.v,$(SYNTH_DIR)/stages,$(SYNTH_RTL))
+	touch $@
+
+equivalence: $(EQUIV_DIR)/passed
+.PHONY: equivalence
+
+CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_UNITS=$(SYNTH_DIR)/units.txt
+
+check-floorplan: $(DEFS)/3_place.def
+	CHECK_DEF=$(DEFS)/3_place.def $(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+# The check must refuse a layout with a swapped pin, turned tables and a
+# macro off the grid.
+BAD_LAYOUT := tests/cases/check_floorplan/swapped_pin_rotated_table.sed
+
+check-floorplan-test: $(DEFS)/3_place.def
+	sed -f $(BAD_LAYOUT) $(DEFS)/3_place.def > $(FLOW_BUILD)/check_floorplan_bad.def
+	CHECK_DEF=$(FLOW_BUILD)/check_floorplan_bad.def $(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL" $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  north_pin_order" $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  table_pairs" $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL  macro_grid" $(FLOW_BUILD)/check_floorplan_bad.log
+
+early: $(DEFS)/3_place.def
+	signoff run signoff/brambling.toml --early $(DEFS)/3_place.def --out $(FLOW_BUILD)/signoff_early -j $(FLOW_THREADS)
+
+.PHONY: check-floorplan check-floorplan-test early
+
+# Everything CI runs on the flow, one step at a time to keep to the thread
+# count
+flow-ci: synth floorplan pdn place check-floorplan check-floorplan-test equivalence early
+.PHONY: flow-ci
+.NOTPARALLEL: flow-ci

@@ -86,6 +86,8 @@ module option_walk
     logic [65:0] state;
     logic [1:0]  overrun;
     logic [15:0] lanes;
+    logic [15:0] entered;
+    logic [1:0]  landed;
   } pair_walk_t;
 
   // Walk through slots s and s+1 from the state at the start of slot s,
@@ -116,6 +118,34 @@ module option_walk
     else
       result.state = cross_pair(slot, state, codes, pair_codes);
     result.overrun[1] = ends[slot + 2] && !result.state[8 * slot + 16];
+
+    result.entered = {middle_entered[8 * slot + 8 +: 8], state[8 * slot +: 8]};
+    result.landed  = {result.state[8 * slot + 16], middle[8 * slot + 8]};
+    return result;
+  endfunction
+
+  typedef struct packed {
+    logic [31:0] entered;
+    logic [8:5]  landed;
+  } upper_walk_t;
+
+  // Entry lanes of slots 4 to 7, and the boundaries 5 to 8 that the walk
+  // lands on exactly, from the state at the end of slot 3
+  function automatic upper_walk_t walk_upper(logic [65:0] state, logic [8:0] ends, logic [7:0] restarts,
+                                             logic [63:0][6:0] codes, logic [3:0][7:0][6:0] pair_codes);
+    upper_walk_t result;
+    logic [65:0] slot4_entered;
+    logic [65:0] slot6_entered;
+    pair_walk_t  slot4_walked;
+    pair_walk_t  slot6_walked;
+
+    slot4_entered = enter_slot(4, state, ends[4], restarts[4]);
+    slot4_walked  = walk_pair(4, slot4_entered, ends, restarts, codes, pair_codes, '0);
+    slot6_entered = enter_slot(6, slot4_walked.state, ends[6], restarts[6]);
+    slot6_walked  = walk_pair(6, slot6_entered, ends, restarts, codes, pair_codes, '0);
+
+    result.entered = {slot6_walked.entered, slot4_walked.entered};
+    result.landed  = {slot6_walked.landed, slot4_walked.landed};
     return result;
   endfunction
 
@@ -164,7 +194,7 @@ module option_walk
   // -------------------------------------------------------------------------
 
   logic [8:0]   end_low;
-  logic [65:32] state_low;
+  logic [64:32] state_low;
   logic [31:0]  lanes_low;
   logic [4:1]   overrun_low;
 
@@ -182,7 +212,62 @@ module option_walk
 
   assign lanes_low   = {slot2_walked.lanes, slot0_walked.lanes};
   assign overrun_low = {slot2_walked.overrun, slot0_walked.overrun};
-  assign state_low   = slot2_walked.state[65:32];
+  assign state_low   = slot2_walked.state[64:32];
+
+  // -------------------------------------------------------------------------
+  // Rank 6: slots 4 to 7 by entry lane
+  // -------------------------------------------------------------------------
+
+  // The walk through slots 4 to 7 is an OR of the walks from each lane of
+  // the state that enters slot 4. Every entry lane is therefore walked here on
+  // its own, with a restart taken as an area end, and the restarts are walked
+  // once with no entry. A state bit already inside a later slot passes to it
+  // while no end or restart cuts the walk. Rank 7 then only selects rows with
+  // the one-hot state, which keeps the serial slot walk out of its path.
+
+  logic [8:0]          upper_cut;
+  logic [7:4]          upper_through;
+  upper_walk_t         upper_fixed;
+  upper_walk_t [63:32] upper_from;
+
+  always_comb begin
+    logic through;
+    upper_cut = end_low | {1'b0, restart_rank5};
+    through   = 1'b1;
+    for (int slot = 4; slot < 8; slot++) begin
+      through             = through && !upper_cut[slot];
+      upper_through[slot] = through;
+    end
+
+    upper_fixed = walk_upper('0, end_low, restart_rank5, code_rank5, pair_code_rank5);
+    for (int source = 32; source < 64; source++)
+      upper_from[source] = walk_upper(66'(1) << source, upper_cut, '0, code_rank5, pair_code_rank5);
+  end
+
+  logic [39:32][7:0] slot5_entry_next;
+  logic [47:32][7:0] slot6_entry_next;
+  logic [55:32][7:0] slot7_entry_next;
+  logic [39:32]      boundary5_hit_next;
+  logic [47:32]      boundary6_hit_next;
+  logic [55:32]      boundary7_hit_next;
+  logic [63:32]      boundary8_hit_next;
+
+  always_comb begin
+    for (int source = 32; source < 40; source++) begin
+      slot5_entry_next[source]   = upper_from[source].entered[15:8];
+      boundary5_hit_next[source] = upper_from[source].landed[5];
+    end
+    for (int source = 32; source < 48; source++) begin
+      slot6_entry_next[source]   = upper_from[source].entered[23:16];
+      boundary6_hit_next[source] = upper_from[source].landed[6];
+    end
+    for (int source = 32; source < 56; source++) begin
+      slot7_entry_next[source]   = upper_from[source].entered[31:24];
+      boundary7_hit_next[source] = upper_from[source].landed[7];
+    end
+    for (int source = 32; source < 64; source++)
+      boundary8_hit_next[source] = upper_from[source].landed[8];
+  end
 
   logic rank6_clk;
 
@@ -193,56 +278,97 @@ module option_walk
     .gated_clk   (rank6_clk)
   );
 
-  logic [65:32]          state_rank6;
-  logic [31:0]           lanes_rank6;
-  logic [4:1]            overrun_rank6;
-  logic [8:4]            end_rank6;
-  logic [7:4]            restart_rank6;
-  logic [63:32][6:0]     code_rank6;
-  logic [3:2][7:0][6:0]  pair_code_rank6;
-  logic [223:112]        visit_rank6;
+  logic [64:32]      state_rank6;
+  logic [31:0]       lanes_rank6;
+  logic [4:1]        overrun_rank6;
+  logic [8:5]        end_rank6;
+  logic              slot4_restart_rank6;
+  logic [7:4]        through_rank6;
+  logic [7:5][7:0]   fixed_entry_rank6;
+  logic [8:5]        fixed_hit_rank6;
+  logic [39:32][7:0] slot5_entry_rank6;
+  logic [47:32][7:0] slot6_entry_rank6;
+  logic [55:32][7:0] slot7_entry_rank6;
+  logic [39:32]      boundary5_hit_rank6;
+  logic [47:32]      boundary6_hit_rank6;
+  logic [55:32]      boundary7_hit_rank6;
+  logic [63:32]      boundary8_hit_rank6;
+  logic [223:112]    visit_rank6;
 
   always_ff @(posedge rank6_clk) begin
-    state_rank6     <= state_low;
-    lanes_rank6     <= lanes_low;
-    overrun_rank6   <= overrun_low;
-    end_rank6       <= end_low[8:4];
-    restart_rank6   <= restart_rank5[7:4];
-    code_rank6      <= code_rank5[63:32];
-    pair_code_rank6 <= pair_code_rank5[3:2];
-    visit_rank6     <= visit_rank5[223:112];
+    state_rank6         <= state_low;
+    lanes_rank6         <= lanes_low;
+    overrun_rank6       <= overrun_low;
+    end_rank6           <= end_low[8:5];
+    slot4_restart_rank6 <= restart_rank5[4];
+    through_rank6       <= upper_through;
+    fixed_entry_rank6   <= upper_fixed.entered[31:8];
+    fixed_hit_rank6     <= upper_fixed.landed;
+    slot5_entry_rank6   <= slot5_entry_next;
+    slot6_entry_rank6   <= slot6_entry_next;
+    slot7_entry_rank6   <= slot7_entry_next;
+    boundary5_hit_rank6 <= boundary5_hit_next;
+    boundary6_hit_rank6 <= boundary6_hit_next;
+    boundary7_hit_rank6 <= boundary7_hit_next;
+    boundary8_hit_rank6 <= boundary8_hit_next;
+    visit_rank6         <= visit_rank5[223:112];
   end
 
   // -------------------------------------------------------------------------
   // Rank 7: slots 4 to 7
   // -------------------------------------------------------------------------
 
-  logic [63:0][6:0]     code_high;
-  logic [3:0][7:0][6:0] pair_code_high;
-  logic [223:0]         visit_high;
-  logic [8:0]           end_high;
-  logic [7:0]           restart_high;
-  logic [63:0]          lanes_all;
-  logic [8:1]           overrun_all;
+  logic [31:0] entered_high;
+  logic [8:5]  hit_high;
 
-  assign code_high      = {code_rank6, 224'd0};
-  assign pair_code_high = {pair_code_rank6, 112'd0};
-  assign visit_high     = {visit_rank6, 112'd0};
-  assign end_high       = {end_rank6, 4'd0};
-  assign restart_high   = {restart_rank6, 4'd0};
+  // Entry lanes by slot
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      entered_high[lane]      = through_rank6[4] && state_rank6[32 + lane];
+      entered_high[8 + lane]  = fixed_entry_rank6[5][lane] || through_rank6[5] && state_rank6[40 + lane];
+      entered_high[16 + lane] = fixed_entry_rank6[6][lane] || through_rank6[6] && state_rank6[48 + lane];
+      entered_high[24 + lane] = fixed_entry_rank6[7][lane] || through_rank6[7] && state_rank6[56 + lane];
+      for (int source = 32; source < 40; source++)
+        entered_high[8 + lane] |= state_rank6[source] && slot5_entry_rank6[source][lane];
+      for (int source = 32; source < 48; source++)
+        entered_high[16 + lane] |= state_rank6[source] && slot6_entry_rank6[source][lane];
+      for (int source = 32; source < 56; source++)
+        entered_high[24 + lane] |= state_rank6[source] && slot7_entry_rank6[source][lane];
+    end
+    entered_high[2] |= slot4_restart_rank6;
+  end
 
-  logic [65:0] slot4_entered;
-  logic [65:0] slot6_entered;
-  pair_walk_t  slot4_walked;
-  pair_walk_t  slot6_walked;
+  // Exact landings on the area ends
+  always_comb begin
+    hit_high[5] = fixed_hit_rank6[5] || through_rank6[4] && state_rank6[40];
+    hit_high[6] = fixed_hit_rank6[6] || through_rank6[5] && state_rank6[48];
+    hit_high[7] = fixed_hit_rank6[7] || through_rank6[6] && state_rank6[56];
+    hit_high[8] = fixed_hit_rank6[8] || through_rank6[7] && state_rank6[64];
+    for (int source = 32; source < 40; source++)
+      hit_high[5] |= state_rank6[source] && boundary5_hit_rank6[source];
+    for (int source = 32; source < 48; source++)
+      hit_high[6] |= state_rank6[source] && boundary6_hit_rank6[source];
+    for (int source = 32; source < 56; source++)
+      hit_high[7] |= state_rank6[source] && boundary7_hit_rank6[source];
+    for (int source = 32; source < 64; source++)
+      hit_high[8] |= state_rank6[source] && boundary8_hit_rank6[source];
+  end
 
-  assign slot4_entered = enter_slot(4, {state_rank6, 32'd0}, end_high[4], restart_high[4]);
-  assign slot4_walked  = walk_pair(4, slot4_entered, end_high, restart_high, code_high, pair_code_high, visit_high);
-  assign slot6_entered = enter_slot(6, slot4_walked.state, end_high[6], restart_high[6]);
-  assign slot6_walked  = walk_pair(6, slot6_entered, end_high, restart_high, code_high, pair_code_high, visit_high);
+  logic [65:0]  state_high;
+  logic [223:0] visit_high;
+  logic [63:0]  lanes_all;
+  logic [8:1]   overrun_all;
 
-  assign lanes_all   = {slot6_walked.lanes, slot4_walked.lanes, lanes_rank6};
-  assign overrun_all = {slot6_walked.overrun, slot4_walked.overrun, overrun_rank6};
+  assign state_high = {2'b00, entered_high, 32'd0};
+  assign visit_high = {visit_rank6, 112'd0};
+
+  assign lanes_all[39:32] = slot_lanes(4, state_high, visit_high);
+  assign lanes_all[47:40] = slot_lanes(5, state_high, visit_high);
+  assign lanes_all[55:48] = slot_lanes(6, state_high, visit_high);
+  assign lanes_all[63:56] = slot_lanes(7, state_high, visit_high);
+  assign lanes_all[31:0]  = lanes_rank6;
+
+  assign overrun_all = {end_rank6 & ~hit_high, overrun_rank6};
 
   // -------------------------------------------------------------------------
   // Checked options before the head length

@@ -49,7 +49,7 @@ set offset [expr {round(fmod($below, $pitch) / 0.08) * 0.08}]
 add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
   -offset $offset -number_of_straps [expr {int(($below - $offset) / $pitch) + 1}]
 set above  [expr {ceil(($band_top + 0.4 - $core_ly) / 0.08) * 0.08}]
-set pairs_above [expr {int(([dict get $plan core_uy] - $core_ly - $above - $pair) / $pitch) + 1}]
+set pairs_above [expr {int(floor(([dict get $plan core_uy] - $core_ly - $above - $pair) / $pitch)) + 1}]
 if {$pairs_above > 0} {
   add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
     -offset $above -number_of_straps $pairs_above

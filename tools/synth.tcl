@@ -36,6 +36,12 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The layout estimate of synthesis reads placed wires as shorter than the
+# placer leaves them, so the setup uncertainty is raised here alone by a
+# margin for wire and fan-out. The constraints themselves stay as written.
+set margin $::env(SYNTH_MARGIN_PS)
+set_clock_uncertainty -setup [expr {25 + $margin}] [get_clocks clk]
+
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------

@@ -19,10 +19,11 @@ PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 # $(call synthesize,OUT,RTL): netlist, reports and stages into OUT
 synthesize = SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=constraints/brambling_func.sdc \
   SYNTH_LIBS="$(FLOW_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_EFFORT=$(SYNTH_EFFORT) FLOW_THREADS=$(FLOW_THREADS) \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN_PS=$(SYNTH_MARGIN_PS) FLOW_THREADS=$(FLOW_THREADS) \
   gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 SYNTH_EFFORT ?= medium
+SYNTH_MARGIN_PS ?= 150
 
 # Flip-flops come from the first threshold only, and only those with a
 # scan twin: DFFHQx4 has none, nor do the latches, the negative-edge and

@@ -60,7 +60,9 @@
       "+test=reset",
       "+test=sequence",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=walks",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

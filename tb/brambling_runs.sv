@@ -10,6 +10,10 @@ package brambling_runs;
   localparam int          LATENCY   = 14;
   localparam logic [31:0] NO_GOLDEN = 32'hFFFF_FFFF;
 
+  // Filler bytes of designed option walks hold the drop type of profile 1,
+  // so that a walk that strays onto them changes the verdict.
+  localparam logic [7:0]  DECOY     = 8'h3E;
+
   typedef struct packed {
     logic         rst_n;
     logic         valid;
@@ -35,6 +39,7 @@ package brambling_runs;
     policy_table_t rule_routing;
     logic [15:0]   next_handle = 16'd1;
     int            writes_pending = 0;
+    int            fill = 0;
 
     function void model_error(input string message);
       errors = errors + 1;
@@ -59,6 +64,8 @@ package brambling_runs;
         "reset":    test_reset();
         "sequence": test_sequence();
         "random":   test_random();
+        "walks":    test_walks();
+        "slots":    test_slots();
         default:    return 1'b0;
       endcase
       push_idle(LATENCY + 8);
@@ -134,14 +141,17 @@ package brambling_runs;
       return item;
     endfunction
 
-    // A whole head. Later beats may carry another profile, which the verdict must ignore.
+    // A whole head. Later beats may carry another profile, which the verdict
+    // must ignore, and may follow up to gaps idle cycles with random bytes.
     function void push_head(input head_builder head, input int length, input logic [4:0] profile,
-                            input logic cfg = 1'b0, input logic vary_profile = 1'b0);
+                            input logic cfg = 1'b0, input logic vary_profile = 1'b0, input int gaps = 0);
       stimulus_t item;
       for (int beat = 0; beat < (length + 63) / 64; beat++) begin
         item = head_beat(head, length, beat, profile, cfg);
         if (vary_profile && beat > 0)
           item.profile = 5'($urandom);
+        if (gaps > 0 && beat > 0)
+          push_idle($urandom_range(gaps), 1'b1);
         push_item(item);
       end
       next_handle = next_handle + 16'd1;
@@ -269,9 +279,12 @@ package brambling_runs;
     // -------------------------------------------------------------------------
 
     // Hand-worked verdicts under profiles 0 and 1 check the model. The head
-    // then goes to the block under both profiles and a random one.
+    // then goes to the block under both profiles and a random one, or under
+    // profiles 0 and 1 when pushes is 2, or under profile 1 alone and with no
+    // idle cycle after it when pushes is 1.
     function void directed(input head_builder head, input int length, input logic [31:0] golden_plain,
-                           input logic [31:0] golden_rules, input string name);
+                           input logic [31:0] golden_rules, input string name, input int gaps = 0,
+                           input int pushes = 3);
       logic [31:0] verdict;
       if (golden_plain != NO_GOLDEN) begin
         verdict = head_verdict(head.bytes, length, 5'd0, rule_option, rule_protocol, rule_routing);
@@ -285,16 +298,19 @@ package brambling_runs;
           model_error($sformatf("model gives %08h for %s under profile 1, worked by hand %08h",
                                 verdict, name, golden_rules));
       end
-      push_head(head, length, 5'd0);
-      push_head(head, length, 5'd1);
-      push_head(head, length, 5'($urandom_range(31, 2)), 1'b0, 1'b1);
-      push_idle($urandom_range(2));
+      if (pushes != 1)
+        push_head(head, length, 5'd0, 1'b0, 1'b0, gaps);
+      push_head(head, length, 5'd1, 1'b0, 1'b0, gaps);
+      if (pushes == 3)
+        push_head(head, length, 5'($urandom_range(31, 2)), 1'b0, 1'b1, gaps);
+      if (pushes != 1)
+        push_idle($urandom_range(2));
     endfunction
 
     // Same verdict under both profiles
     function void directed_both(input head_builder head, input int length, input logic [31:0] golden,
-                                input string name);
-      directed(head, length, golden, golden, name);
+                                input string name, input int gaps = 0);
+      directed(head, length, golden, golden, name, gaps);
     endfunction
 
     function byte_list_t short_options(input int total, input logic [7:0] first_kind);
@@ -304,12 +320,103 @@ package brambling_runs;
       return body;
     endfunction
 
+    // One header of 8 bytes, or 8 x (length_byte + 1) bytes
+    function void short_header(input head_builder h, input logic [7:0] kind, input logic [7:0] length_byte);
+      case (kind)
+        8'd0, 8'd60: h.padded_options(kind, length_byte);
+        8'd43:       h.routing(length_byte, 8'($urandom_range(5)));
+        8'd44:       h.fragment(13'd0, 1'($urandom));
+        8'd51:       h.ah({length_byte[6:0], 1'b0});
+        default:     h.header(kind, length_byte);
+      endcase
+    endfunction
+
+    // A chain of mostly 8-byte headers, with all extension types apart when
+    // distinct is set, and often a cause at a late header
+    function void short_chain(input head_builder h, input logic distinct);
+      logic [7:0] kinds [$];
+      logic [7:0] all_kinds [11] = '{8'd60, 8'd43, 8'd44, 8'd51, 8'd135, 8'd139, 8'd140, 8'd253, 8'd254,
+                                     8'd60, 8'd44};
+      int         stop;
+      h.clear();
+      if ($urandom_range(3) == 0)
+        h.padded_options(8'd0, 8'd0);
+      if ($urandom_range(2) == 0)
+        h.padded_options(8'd60, 8'($urandom_range(16)));
+
+      if (distinct) begin
+        kinds = '{8'd60, 8'd43, 8'd44, 8'd51, 8'd135, 8'd139, 8'd253};
+        kinds.shuffle();
+        foreach (kinds[i])
+          short_header(h, kinds[i], ($urandom_range(3) == 0) ? 8'($urandom_range(3, 1)) : 8'd0);
+      end else begin
+        stop = $urandom_range(250, 80);
+        while (h.position < stop)
+          short_header(h, all_kinds[$urandom_range(10)],
+                       ($urandom_range(4) == 0) ? 8'($urandom_range(3, 1)) : 8'd0);
+      end
+
+      case ($urandom_range(5))
+        0:       h.padded_options(8'd0, 8'd0);
+        1:       h.routing(8'd0, 8'($urandom_range(5)));
+        2:       h.ah(8'd1);
+        3:       h.fragment(13'($urandom_range(8191, 1)), 1'b1);
+        default: ;
+      endcase
+      h.upper(random_upper());
+    endfunction
+
+    // A hop-by-hop header up to the given slot of beat 1, 2 or 3, then the
+    // other extension types in random order, mostly 8 bytes each, the first
+    // of them of the given walk kind (0 plain, 1 fragment, 2 AH). A header in
+    // the last two slots of that beat is often longer, or always when
+    // long_crossing is set, and the one that crosses the beat end is returned
+    // by its end, or -1 when none does.
+    function void slot_chain(input head_builder h, input int beat, input int slot, input int kind,
+                             input logic long_crossing, output int crossing_end);
+      logic [7:0] kinds [$];
+      logic [7:0] plain_kinds [5] = '{8'd60, 8'd43, 8'd135, 8'd139, 8'd253};
+      logic [7:0] entry;
+      int         start;
+      int         boundary;
+      logic       late;
+      h.clear();
+      h.padded_options(8'd0, 8'(8 * beat + slot - 6));
+      entry = (kind == 1) ? 8'd44 : (kind == 2) ? 8'd51 : plain_kinds[$urandom_range(4)];
+      kinds = '{8'd60, 8'd43, 8'd44, 8'd51, 8'd135, 8'd139, 8'd253};
+      kinds = kinds.find(k) with (k != entry);
+      kinds.shuffle();
+      kinds.push_front(entry);
+      boundary     = 64 * (beat + 1);
+      crossing_end = -1;
+      foreach (kinds[i]) begin
+        start = h.position;
+        late  = start >= boundary - 16 && start < boundary && kinds[i] != 8'd44;
+        if (late && long_crossing)
+          short_header(h, kinds[i], 8'd2);
+        else if (late && $urandom_range(1) == 0 || $urandom_range(4) == 0)
+          short_header(h, kinds[i], 8'($urandom_range(2, 1)));
+        else
+          short_header(h, kinds[i], 8'd0);
+        if (start < boundary && h.position > boundary)
+          crossing_end = h.position;
+      end
+      case ($urandom_range(3))
+        0:       h.padded_options(8'd0, 8'd0);
+        1:       h.ah(8'd1);
+        default: ;
+      endcase
+      h.upper(random_upper());
+    endfunction
+
     // -------------------------------------------------------------------------
     // Run: chain
     // -------------------------------------------------------------------------
 
     function void test_chain();
       head_builder h;
+      int          length;
+      int          crossing_end;
       logic [7:0]  generic_kinds [5] = '{8'd135, 8'd139, 8'd140, 8'd253, 8'd254};
       logic [7:0]  generic_maps [5]  = '{8'h20, 8'h40, 8'h40, 8'h80, 8'h80};
       h = new();
@@ -432,6 +539,33 @@ package brambling_runs;
       directed_both(h, 100, verdict_of(0, 0, 59, 0, 8'h02), "No Next Header before L");
       h.clear(); h.upper(8'd59);
       directed_both(h, 40, verdict_of(0, 0, 59, 0, 8'h00), "No Next Header at byte 40 and L");
+
+      // Every entry slot and walk kind of beats 1 to 3, then up to eight
+      // headers in the beat. The head ends after the chain, anywhere after
+      // the entry, or inside a header that leaves the entry beat.
+      for (int beat = 1; beat <= 3; beat++)
+        for (int slot = 0; slot < 8; slot++)
+          for (int kind = 0; kind < 3; kind++) begin
+            slot_chain(h, beat, slot, kind, 1'b0, crossing_end);
+            directed(h, (h.position + 16 > WINDOW) ? WINDOW : h.position + 16, NO_GOLDEN, NO_GOLDEN,
+                     "short headers from each entry", 0, 2);
+            length = $urandom_range(h.position + 8, 64 * beat + 8 * slot + 1);
+            directed(h, (length > WINDOW) ? WINDOW : length, NO_GOLDEN, NO_GOLDEN, "short headers cut", 0, 1);
+
+            slot_chain(h, beat, slot, kind, 1'b1, crossing_end);
+            directed(h, (h.position + 16 > WINDOW) ? WINDOW : h.position + 16, NO_GOLDEN, NO_GOLDEN,
+                     "short headers across beats", 0, 1);
+            if (crossing_end > 0 && crossing_end <= WINDOW)
+              directed(h, $urandom_range(crossing_end, 64 * beat + 65), NO_GOLDEN, NO_GOLDEN,
+                       "short headers cut in the header across beats", 0, 1);
+          end
+
+      // Short headers, up to eight in one beat, entering each beat at many slots
+      for (int i = 0; i < 80; i++) begin
+        short_chain(h, i % 3 == 0);
+        length = ($urandom_range(3) == 0) ? choose_length(h) : h.position + $urandom_range(40);
+        directed(h, (length > WINDOW) ? WINDOW : length, NO_GOLDEN, NO_GOLDEN, "short headers");
+      end
 
       // Other upper-layer types
       for (int i = 0; i < 6; i++) begin
@@ -560,6 +694,417 @@ package brambling_runs;
       for (int i = 0; i < 30; i++) begin
         random_chain(h, 1'b1);
         directed(h, choose_length(h), NO_GOLDEN, NO_GOLDEN, "random options");
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run: walks
+    // -------------------------------------------------------------------------
+
+    // Data bytes hold the decoy (fill 0), or also Pad1, PadN and short
+    // option types (fill 1), or mostly those (fill 2). These build walks from
+    // the lanes that the real walk skips.
+    function logic [7:0] filler_byte();
+      int draw;
+      draw = $urandom_range(9);
+      if (fill == 0 || fill == 1 && draw < 4 || fill == 2 && draw < 1)
+        return DECOY;
+      draw = $urandom_range(9);
+      if (draw < 5)
+        return 8'd0;
+      if (draw < 7)
+        return 8'd1;
+      return 8'($urandom_range(6));
+    endfunction
+
+    // Option or PadN of total bytes
+    function byte_list_t data_piece(input logic [7:0] kind, input int total);
+      byte_list_t piece;
+      piece.push_back(kind);
+      piece.push_back(8'(total - 2));
+      for (int i = 2; i < total; i++)
+        piece.push_back(filler_byte());
+      return piece;
+    endfunction
+
+    function logic [7:0] permitted_kind();
+      logic [7:0] kind;
+      kind = 8'($urandom_range(255, 2));
+      while (kind == 8'h3E || kind == 8'h3F)
+        kind = 8'($urandom_range(255, 2));
+      return kind;
+    endfunction
+
+    // Exactly total bytes of Pad1 runs, PadN of 2 to 8 bytes and at most
+    // quota checked options, none of them longer than a slot
+    function byte_list_t slot_pieces(input int total, input int quota);
+      byte_list_t body;
+      byte_list_t piece;
+      int         left;
+      int         size;
+      int         draw;
+      left = total;
+      while (left > 0) begin
+        draw = $urandom_range(99);
+        size = $urandom_range((left < 8) ? left : 8, 1);
+        if (draw < 10) begin
+          for (int i = 0; i < size; i++)
+            body.push_back(8'd0);
+        end else if (size == 1 || draw < 35) begin
+          size = 1;
+          body.push_back(8'd0);
+        end else if (draw < 85 || quota == 0) begin
+          piece = data_piece(8'd1, size);
+          body  = {body, piece};
+        end else begin
+          piece = data_piece(permitted_kind(), size);
+          body  = {body, piece};
+          quota = quota - 1;
+        end
+        left = left - size;
+      end
+      return body;
+    endfunction
+
+    // Exactly total bytes holding extra checked options that profile 1
+    // permits, then its trap option, spread over the bytes by slot pieces
+    function byte_list_t trap_pieces(input int total, input int extra);
+      byte_list_t body;
+      byte_list_t piece;
+      int         sizes [$];
+      int         cuts [$];
+      int         spare;
+      int         done;
+      for (int i = 0; i <= extra; i++)
+        sizes.push_back($urandom_range(4, 2));
+      spare = total - sizes.sum();
+      if (spare < 0) begin
+        foreach (sizes[i])
+          sizes[i] = 2;
+        spare = total - 2 * sizes.size();
+      end
+      for (int i = 0; i < sizes.size(); i++)
+        cuts.push_back($urandom_range(spare));
+      cuts.sort();
+      done = 0;
+      for (int i = 0; i < sizes.size(); i++) begin
+        piece = slot_pieces(cuts[i] - done, 0);
+        body  = {body, piece};
+        piece = data_piece((i == extra) ? 8'h3F : permitted_kind(), sizes[i]);
+        body  = {body, piece};
+        done  = cuts[i];
+      end
+      piece = slot_pieces(spare - done, 0);
+      body  = {body, piece};
+      return body;
+    endfunction
+
+    // Options area body from byte start to byte stop. The walk crosses each
+    // beat boundary inside the area in one of two ways, taken in turn from
+    // kinds and lanes: a type byte in lane 63 whose length byte opens the
+    // next beat (bit set), or an option from an earlier lane that lands on
+    // the given lane of the next beat. The trap option of profile 1 goes into
+    // the beat trap_beat, or a later one when that beat has no room, after
+    // extra permitted options. The extra count used is returned, or -1 when
+    // the area holds no trap. Other beats hold at most two checked options,
+    // or none when quota is 0.
+    function byte_list_t walk_body(input int start, input int stop, input int lanes [3], input logic [2:0] kinds,
+                                   input int trap_beat, inout int extra, input int quota = 1);
+      byte_list_t body;
+      byte_list_t piece;
+      int         position;
+      int         boundary;
+      int         room;
+      int         lane;
+      int         crossing;
+      int         segment_end;
+      logic       trapping;
+      logic       placed;
+      position = start;
+      placed   = trap_beat < 0;
+      for (int index = 0; index < 3; index++) begin
+        boundary = 64 * (position / 64 + 1);
+        room     = stop - boundary - 8;
+        if (room < 0)
+          break;
+        lane     = lanes[index] % (room + 1);
+        trapping = !placed && position / 64 >= trap_beat;
+        if (trapping)
+          while (extra > 0 && boundary - 1 - position < 2 * extra + 2)
+            extra = extra - 1;
+        trapping = trapping && boundary - 1 - position >= 2 * extra + 2;
+
+        if (kinds[index] || position == boundary - 1 || trapping && boundary - 2 - position < 2 * extra + 2) begin
+          if (lane == 0)
+            lane = (room >= 64) ? 64 : 1;
+          segment_end = boundary - 1;
+        end else begin
+          crossing    = $urandom_range(boundary - 2, trapping ? position + 2 * extra + 2 : position);
+          segment_end = crossing;
+        end
+
+        if (trapping) begin
+          piece  = trap_pieces(segment_end - position, extra);
+          placed = 1'b1;
+        end else begin
+          piece  = slot_pieces(segment_end - position, quota);
+        end
+        body = {body, piece};
+
+        if (segment_end == boundary - 1)
+          piece = data_piece((trapping || quota == 0 || $urandom_range(2) == 0) ? 8'd1 : permitted_kind(),
+                             lane + 1);
+        else if (trapping || quota == 0 || $urandom_range(1) == 0)
+          piece = data_piece(8'd1, boundary + lane - crossing);
+        else
+          piece = data_piece(permitted_kind(), boundary + lane - crossing);
+        body     = {body, piece};
+        position = boundary + lane;
+      end
+
+      if (!placed) begin
+        while (extra > 0 && stop - position < 2 * extra + 2)
+          extra = extra - 1;
+        piece = trap_pieces(stop - position, extra);
+      end else begin
+        piece = slot_pieces(stop - position, quota);
+      end
+      body = {body, piece};
+      if (trap_beat < 0)
+        extra = -1;
+      if (body.size() != stop - start)
+        model_error($sformatf("designed walk from %0d to %0d holds %0d bytes", start, stop, body.size()));
+      return body;
+    endfunction
+
+    // Options areas up to byte stop (248 or 256) of a 256-byte head, then TCP.
+    // Shape 0 is one hop-by-hop header, 1 one destination header, 2 a
+    // destination header after a generic one, 3 a hop-by-hop and a
+    // destination header.
+    function void walk_head(input head_builder h, input int shape, input int lanes [3], input logic [2:0] kinds,
+                            input int trap_beat, input int gaps = 0);
+      logic [7:0]  generic_kinds [5] = '{8'd135, 8'd139, 8'd140, 8'd253, 8'd254};
+      logic [7:0]  generic_maps [5]  = '{8'h20, 8'h40, 8'h40, 8'h80, 8'h80};
+      byte_list_t  body;
+      int          later_lanes [3];
+      int          start;
+      int          stop;
+      int          pick;
+      int          extra;
+      int          unused;
+      logic [7:0]  header_map;
+      logic [31:0] plain;
+      logic [31:0] rules;
+      h.clear();
+      stop  = ($urandom_range(2) == 0) ? 256 : 248;
+      extra = $urandom_range(9);
+      extra = (extra > 4) ? 4 : extra;
+      case (shape)
+        0, 1: begin
+          body = walk_body(42, stop, lanes, kinds, trap_beat, extra);
+          h.options((shape == 0) ? 8'd0 : 8'd60, 8'((stop - 40) / 8 - 1), body);
+          header_map = (shape == 0) ? 8'h01 : 8'h02;
+        end
+        2: begin
+          pick = $urandom_range(4);
+          h.header(generic_kinds[pick], 8'($urandom_range(20)));
+          start = h.position;
+          body  = walk_body(start + 2, stop, lanes, kinds, trap_beat, extra);
+          h.options(8'd60, 8'((stop - start) / 8 - 1), body);
+          header_map = generic_maps[pick] | 8'h02;
+        end
+        default: begin
+          start  = 48 + 8 * $urandom_range(22);
+          unused = 0;
+          body   = walk_body(42, start, lanes, kinds, -1, unused, 0);
+          h.options(8'd0, 8'((start - 40) / 8 - 1), body);
+          foreach (later_lanes[i])
+            later_lanes[i] = lanes[2 - i];
+          body = walk_body(start + 2, stop, later_lanes, ~kinds, trap_beat, extra);
+          h.options(8'd60, 8'((stop - start) / 8 - 1), body);
+          header_map = 8'h03;
+        end
+      endcase
+      h.upper(8'd6);
+
+      plain = (stop == 256) ? verdict_of(2, 8, 6, 0, header_map) : verdict_of(0, 0, 6, 248, header_map);
+      rules = verdict_of(2, 1, 6, (stop == 256) ? 8'd0 : 8'd248, header_map);
+      if (extra == OPTS_PER_BEAT) begin
+        plain = {2'd2, 6'd9, plain[23:0]};
+        rules = {2'd2, 6'd9, rules[23:0]};
+      end
+      directed(h, 256, plain, rules, "designed option walk", gaps, 2);
+    endfunction
+
+    function void test_walks();
+      head_builder h;
+      int          lanes [3];
+      logic [2:0]  kinds;
+      h = new();
+
+      // Every entry lane of beat 1, carried or after a type byte in lane 63,
+      // with either kind of exit, and other lanes in beats 2 and 3
+      for (int i = 0; i < 256; i++) begin
+        lanes      = '{i % 64, (5 * i + 17) % 64, (11 * i + 40) % 64};
+        kinds      = {1'($urandom), i[7], i[6]};
+        fill       = $urandom_range(1);
+        walk_head(h, $urandom_range(1), lanes, kinds, 1 + i % 3);
+      end
+
+      // The trap in any beat, areas that start later, and two areas in one head
+      for (int i = 0; i < 128; i++) begin
+        lanes      = '{$urandom_range(63), $urandom_range(63), $urandom_range(63)};
+        fill       = $urandom_range(2);
+        walk_head(h, i % 4, lanes, 3'($urandom), $urandom_range(3), (i % 8 == 7) ? 2 : 0);
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Run: slots
+    // -------------------------------------------------------------------------
+
+    // Heads of one or two beats whose hop-by-hop area ends with the head at
+    // byte 64 or 128. In two beats, the walk enters beat 1 at lane entry,
+    // straight from a long PadN or from a short piece in beat 0. It steps
+    // through the beat in pieces of one to eight bytes, with up to four
+    // permitted options among them, and meets the trap option of profile 1 in
+    // the last slot. A lost option start then shows as a missed trap or
+    // limit, and an extra one as a decoy or a limit. Data bytes up to the trap
+    // are filled as inner_fill gives. Only permitted options that start in
+    // beat 0 come before the entry. With sparse set, the walk takes only
+    // PadN of decoys from the end of the slot pair after the entry on, so
+    // that a stray walk that leaves the pair seldom meets a real start again.
+    function void dense_walk_head(input head_builder h, input int beats, input int entry, input int inner_fill,
+                                  input logic sparse = 1'b0);
+      byte_list_t  body;
+      byte_list_t  piece;
+      int          stop;
+      int          target;
+      int          approach;
+      int          position;
+      int          walk_end;
+      int          room;
+      int          size;
+      int          draw;
+      int          extra;
+      int          data_length;
+      int          sparse_from;
+      logic [31:0] plain;
+      logic [31:0] rules;
+      h.clear();
+      fill     = 0;
+      stop     = 64 * beats;
+      position = 42;
+      if (beats == 2) begin
+        target   = 64 + entry;
+        approach = ($urandom_range(1) == 0) ? 0 : $urandom_range(8, 1);
+        body     = data_piece(8'd1, target - 42 - approach);
+        fill     = inner_fill;
+        if (approach == 1) begin
+          body.push_back(8'd0);
+        end else if (approach > 1) begin
+          piece = data_piece((approach > entry && $urandom_range(3) == 0) ? permitted_kind() : 8'd1, approach);
+          body  = {body, piece};
+        end
+        position = target;
+      end
+
+      // A walk that enters on lane 63 has no room for the trap
+      if (position > stop - 2) begin
+        h.options(8'd0, 8'(stop / 8 - 6), {body, 8'd0});
+        h.upper(8'd6);
+        directed_both(h, stop, verdict_of(1, 7, 6, 0, 8'h01), "walk entering on lane 63");
+        return;
+      end
+
+      // Mostly short pieces, for walks of many steps inside one slot
+      fill        = inner_fill;
+      extra       = 0;
+      walk_end    = stop - 2 - $urandom_range(8);
+      sparse_from = sparse ? position / 16 * 16 + 16 : stop;
+      while (position < walk_end) begin
+        room = stop - 2 - position;
+        draw = $urandom_range(19);
+        size = (draw < 8) ? 1 : (draw < 13) ? $urandom_range(3, 2) : (draw < 17) ? $urandom_range(5, 4)
+                                                                        : $urandom_range(8, 6);
+        if (position >= sparse_from) begin
+          fill = 0;
+          size = $urandom_range(8, 5);
+        end
+        size = (size > room) ? room : size;
+        if (extra < OPTS_PER_BEAT && size >= 2 && position < sparse_from && $urandom_range(3) == 0) begin
+          piece = data_piece(permitted_kind(), size);
+          extra = extra + 1;
+        end else if (size == 1) begin
+          piece = {8'd0};
+        end else begin
+          piece = data_piece(8'd1, size);
+        end
+        body     = {body, piece};
+        position = position + size;
+      end
+
+      data_length = $urandom_range(2);
+      data_length = (position + 2 + data_length > stop) ? stop - position - 2 : data_length;
+      piece    = data_piece(8'h3F, data_length + 2);
+      body     = {body, piece};
+      position = position + 2 + data_length;
+      fill     = 0;
+      piece    = slot_pieces(stop - position, 0);
+      body     = {body, piece};
+      if (body.size() != stop - 42)
+        model_error($sformatf("dense walk from lane %0d holds %0d bytes", entry, body.size()));
+
+      h.options(8'd0, 8'(stop / 8 - 6), body);
+      h.upper(8'd6);
+      plain = verdict_of(1, 7, 6, 0, 8'h01);
+      rules = verdict_of(2, 1, 6, 0, 8'h01);
+      if (extra == OPTS_PER_BEAT) begin
+        plain = verdict_of(2, 9, 6, 0, 8'h01);
+        rules = plain;
+      end
+      directed(h, stop, plain, rules, "dense walk through a beat", 0, 1);
+    endfunction
+
+    // Byte of an area left to chance: mostly Pad1 and PadN, short lengths,
+    // and now and then a checked type or the drop and trap types of profile 1
+    function logic [7:0] walk_byte();
+      int draw;
+      draw = $urandom_range(99);
+      if (draw < 45)
+        return 8'd0;
+      if (draw < 75)
+        return 8'd1;
+      if (draw < 92)
+        return 8'($urandom_range(6));
+      if (draw < 96)
+        return 8'($urandom_range(255, 7));
+      return (draw < 98) ? 8'h3E : 8'h3F;
+    endfunction
+
+    // Every entry lane of beat 1 twelve times and the area start in beat 0,
+    // with each kind of data fill, dense or sparse after the entry pair, then
+    // areas of random bytes from every entry lane of beat 1, whose verdicts
+    // only the model gives
+    function void test_slots();
+      head_builder h;
+      byte_list_t  body;
+      h = new();
+      for (int pass = 0; pass < 12; pass++)
+        for (int entry = 0; entry < 64; entry++)
+          dense_walk_head(h, 2, entry, pass % 3, pass % 2 == 1);
+      for (int i = 0; i < 384; i++)
+        dense_walk_head(h, 1, 0, i % 3, i % 4 == 3);
+
+      fill = 0;
+      for (int i = 0; i < 512; i++) begin
+        h.clear();
+        body = data_piece(8'd1, 22 + i % 64);
+        for (int at = 64 + i % 64; at < 128; at++)
+          body.push_back(walk_byte());
+        h.options(8'd0, 8'd10, body);
+        h.upper(8'd6);
+        directed(h, 128, NO_GOLDEN, NO_GOLDEN, "random walk through a beat", 0, 1);
       end
     endfunction
 
@@ -1008,6 +1553,23 @@ package brambling_runs;
           push_idle($urandom_range(12, 1), 1'($urandom));
       end
 
+      // Idle cycles with random bytes between the beats of a head
+      h.clear(); h.options(8'd0, 8'd2, {h.option(8'h05, 4)}); h.routing(8'd0, 8'd4); h.upper(8'd6);
+      directed_both(h, 100, verdict_of(0, 0, 6, 72, 8'h05), "routing header after a gap", 3);
+      h.clear(); h.header(8'd135, 8'd2); h.padded_options(8'd60, 8'd1); h.padded_options(8'd0, 8'd0); h.upper(8'd6);
+      directed_both(h, 120, verdict_of(1, 6, 6, 88, 8'h23), "hop-by-hop in beat 1 after a gap", 2);
+      h.clear(); h.options(8'd60, 8'd8, {h.padn(21), h.option(8'h3F, 6)}); h.fragment(13'd0, 1'b1); h.upper(8'd17);
+      directed(h, 140, verdict_of(0, 0, 17, 120, 8'h0A), verdict_of(2, 1, 17, 120, 8'h0A),
+               "lane 63 option across a gap", 4);
+      for (int i = 0; i < 40; i++) begin
+        if (i % 2 == 0)
+          short_chain(h, 1'($urandom));
+        else
+          random_chain(h, 1'b1);
+        length = choose_length(h);
+        push_head(h, (length < 65) ? 65 + $urandom_range(191) : length, 5'($urandom), 1'b0, 1'($urandom), 3);
+      end
+
       // Heads cut at random points
       for (int i = 0; i < 40; i++) begin
         random_chain(h, 1'b1);
@@ -1190,7 +1752,8 @@ package brambling_runs;
         end else begin
           random_chain(h, 1'($urandom));
           length = choose_length(h);
-          push_head(h, length, 5'($urandom), length > 64 && $urandom_range(29) == 0, $urandom_range(9) == 0);
+          push_head(h, length, 5'($urandom), length > 64 && $urandom_range(29) == 0, $urandom_range(9) == 0,
+                    ($urandom_range(4) == 0) ? 3 : 0);
           open = 1'b0;
         end
         if (draw < 80)

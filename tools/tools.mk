@@ -12,6 +12,13 @@ LAYOUT_EXE   := /usr/local/bin/laypnr
 LAYOUT_RUN    = $(LAYOUT_EXE) -exit -no_splash -threads $(FLOW_THREADS)
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
+# Options of laypnr's own for the layout flow, given on its command line.
+# Its tree builder spends skew on data paths unless -max_skew bounds it,
+# and 25 ps keeps the port registers near the mean arrival. Without
+# inverters and copies of the clock mux, the macro clocks hang on plain
+# buffers of the tree (flow/post_cts.tcl).
+LAYOUT_FLOW_OPTIONS = LAYOUT_CTS_LIMITS="-no_inverters -no_gate_clones -max_skew 25"
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------

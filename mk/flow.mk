@@ -10,10 +10,10 @@
 
 include tools/tools.mk
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD   := build/flow/brambling
+FLOW_BUILD   ?= build/flow/brambling
 STAMPS       := $(FLOW_BUILD)/stamps
 
 FLOW_RTL ?= rtl/brambling_pkg.sv $(filter-out rtl/brambling_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -197,3 +197,134 @@ early: $(DEFS)/3_place.def
 flow-ci: synth floorplan pdn place check-floorplan check-floorplan-test equivalence early
 .PHONY: flow-ci
 .NOTPARALLEL: flow-ci
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final layout
+# ---------------------------------------------------------------------------
+
+ORFS_LOGS := $(FLOW_BUILD)/orfs/logs/asap7/brambling/base
+FINAL_DIR := $(FLOW_BUILD)/final
+
+ORFS += $(LAYOUT_FLOW_OPTIONS)
+
+# $(call corner_libs,CORNER): the libraries of one corner, as FLOW_LIBS
+corner_libs = $(foreach vt,$(FLOW_VT), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+# $(call report_stage,STAGE,DB,WIRES): timing at SS and FF, area and the
+# clock tree of a saved stage
+report_stage = mkdir -p $(REPORTS)/$(1) && \
+  REPORT_DIR=$(REPORTS)/$(1) REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SDC=constraints/brambling_func.sdc \
+  SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" TYPICAL_LIBS="$(call corner_libs,TT)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/report_stage.tcl > $(REPORTS)/$(1)/stage.log 2>&1 \
+  || { tail -5 $(REPORTS)/$(1)/stage.log; exit 1; }; \
+  REPORT_DIR=$(REPORTS)/$(1) REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SDC=constraints/brambling_func.sdc \
+  SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" TYPICAL_LIBS="$(call corner_libs,TT)" \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/report_clock.tcl > $(REPORTS)/$(1)/clock.log 2>&1 \
+  || { tail -5 $(REPORTS)/$(1)/clock.log; exit 1; }; \
+  cat $(REPORTS)/$(1)/summary.txt $(REPORTS)/$(1)/clock.txt
+
+# $(call run_line,STAGE,EXTRA): the stage's figures appended to the run list
+run_line = { printf "%-6s %s  " $(1) "$$(cut -c1-12 $(STAMPS)/synth.sha)"; \
+  awk '{printf "%s %s  ", $$1, $$2}' $(REPORTS)/$(1)/summary.txt; echo "$(2)"; } >> $(FLOW_BUILD)/../runs.txt
+
+# Clock tree: macro clock pins off, tree, macro clock pins on the register
+# tree, port budgets from the tree, repair at both corners
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/cts.tcl flow/post_cts.tcl flow/open_stage.tcl \
+  flow/report_stage.tcl flow/report_clock.tcl))
+
+$(DEFS)/4_cts.def: $(STAMPS)/cts.sha $(DEFS)/3_place.def
+	$(call orfs,cts,do-4_1_cts do-4_cts)
+	$(call write_def,4_cts)
+	$(call report_stage,cts,$(ORFS_RESULTS)/4_cts.odb,placement)
+	$(call run_line,cts)
+
+cts: $(DEFS)/4_cts.def
+.PHONY: cts
+
+# Global route, with repair on the routes at both corners. The router ends
+# once every gcell edge that is still over its reserve has free tracks, and
+# it leaves one to three such edges on this design whatever it is given.
+# Those are recorded as overflow, and detailed routing starts only where no
+# edge is short of tracks.
+$(eval $(call stamp,grt,$(STAMPS)/cts.sha flow/global_route.tcl flow/post_global_route.tcl))
+
+# $(call overflow,LOG): tracks over the reserve and edges short of tracks
+# that the last call of the global router left
+overflow = awk '/^global_route / { over = 0; short = 0 } \
+  /GRT-9038\] Overflow:/ { over = $$4; short = $$(NF - 4) } \
+  /GRT-9010\]/ { over = $$11; short = (/all have free tracks/ ? 0 : "unknown") } \
+  /GRT-0096\] Final congestion report/ { found = 1 } \
+  END { if (!found) exit 1; print "overflow " over "  short " short }' $(1)
+
+$(DEFS)/5_1_grt.def: $(STAMPS)/grt.sha $(DEFS)/4_cts.def
+	$(call orfs,grt,do-5_1_grt)
+	$(call report_stage,grt,$(ORFS_RESULTS)/5_1_grt.odb,global_routing)
+	$(call overflow,$(ORFS_LOGS)/5_1_grt.log) > $(REPORTS)/grt/overflow.txt
+	cat $(REPORTS)/grt/overflow.txt
+	$(call run_line,grt,$$(cat $(REPORTS)/grt/overflow.txt))
+	grep -q 'short 0$$' $(REPORTS)/grt/overflow.txt
+	$(call write_def,5_1_grt)
+
+grt: $(DEFS)/5_1_grt.def
+.PHONY: grt
+
+# Detailed route and filler cells. The stage fails on any marker that the
+# router leaves.
+$(eval $(call stamp,route,$(STAMPS)/grt.sha))
+
+ROUTE_DRC := $(FLOW_BUILD)/orfs/reports/asap7/brambling/base/5_route_drc.rpt
+
+$(DEFS)/5_route.def: $(STAMPS)/route.sha $(DEFS)/5_1_grt.def
+	$(call orfs,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call report_stage,route,$(ORFS_RESULTS)/5_route.odb,extracted)
+	test -f $(ROUTE_DRC)
+	echo "drc $$(grep -c '^violation type' $(ROUTE_DRC))" > $(REPORTS)/route/drc.txt
+	cat $(REPORTS)/route/drc.txt
+	$(call run_line,route,$$(cat $(REPORTS)/route/drc.txt))
+	grep -q '^drc 0$$' $(REPORTS)/route/drc.txt
+	$(call write_def,5_route)
+
+route: $(DEFS)/5_route.def
+.PHONY: route
+
+# Final report, GDS and the files that sign-off reads
+$(eval $(call stamp,final,$(STAMPS)/route.sha flow/final.tcl flow/picture.tcl))
+
+$(FINAL_DIR)/brambling.gds: $(STAMPS)/final.sha $(DEFS)/5_route.def
+	$(call orfs,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call orfs,gds,do-gds)
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/brambling.def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/brambling.v
+	$(call report_stage,final,$(ORFS_RESULTS)/6_final.odb,extracted)
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FINAL_DIR)/brambling.def PICTURE_OUT=$(REPORTS)/final/layout.png \
+	  $(PICTURE_RUN) flow/picture.tcl > $(REPORTS)/final/picture.log 2>&1
+	$(call run_line,final,$$(cat $(REPORTS)/route/drc.txt))
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+final: $(FINAL_DIR)/brambling.gds
+.PHONY: final
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole sign-off run on the final layout, then the project's own checks
+# on its DEF. Every step runs, and the target fails if one of them failed.
+SIGNOFF_CONFIG ?= signoff/brambling.toml
+SIGNOFF_OUT    ?= build/signoff/full
+
+signoff: final
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(JOBS) || failed=$$((failed + 1)); \
+	for check in reset-xcheck scan-shift check-slvt; do \
+	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DIR)/brambling.def || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of 4 steps failed"; \
+	test $$failed -eq 0

@@ -27,33 +27,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width [dict get $plan m5_width] -spacing [dict get $plan m5_spacing] \
   -pitch [dict get $plan m5_pitch] -offset [dict get $plan m5_offset]
 
-# M8 pairs stand 10.8 um apart but leave out the head buffer row, with a
-# pair just outside each edge of it. No M5 to M8 via stack then lands over
-# the row, whose M6 tracks are the only east-west wiring across the beat
-# there. VDD and VSS lie 5.4 um apart, as on M9.
-set band_bottom [dict get $plan core_uy]
-set band_top    [dict get $plan core_ly]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set box [$inst getBBox]
-    set band_bottom [expr {min($band_bottom, [$box yMin] / double([dict get $plan dbu]) - 2.0)}]
-    set band_top    [expr {max($band_top, [$box yMax] / double([dict get $plan dbu]) + 2.0)}]
-  }
-}
+# M8 pairs stand 10.8 um apart over the whole core, the head buffer row
+# included. M5 is too resistive to carry the row's current over tens of
+# microns, and the via stacks that meet M8 there take four M6 tracks a strap.
+# VDD and VSS lie 5.4 um apart, as on M9.
 set width  0.48
 set pitch  10.8
-set pair   [expr {$pitch / 2 + $width}]
-set core_ly [dict get $plan core_ly]
-set below  [expr {$band_bottom - 0.4 - $pair - $core_ly}]
-set offset [expr {round(fmod($below, $pitch) / 0.08) * 0.08}]
-add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
-  -offset $offset -number_of_straps [expr {int(($below - $offset) / $pitch) + 1}]
-set above  [expr {ceil(($band_top + 0.4 - $core_ly) / 0.08) * 0.08}]
-set pairs_above [expr {int(floor(([dict get $plan core_uy] - $core_ly - $above - $pair) / $pitch)) + 1}]
-if {$pairs_above > 0} {
-  add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
-    -offset $above -number_of_straps $pairs_above
-}
+add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 2.0
 
 # Cut pitches above M5 keep the via arrays within the V6, V7 and V8
@@ -76,8 +56,7 @@ add_pdn_stripe -grid tables -layer M5 -width 0.504 -spacing 1.584 -pitch 4.18 -o
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M8} -cut_pitch 0.078 -max_rows 2 -max_columns 2
 
-# Straps of a macro grid end at the macro, and over the head buffer row
-# there is no M8 to meet. The head buffer macros therefore join the core's
-# own M5 straps, which run on through the row to the M8 pairs beside it.
+# Straps of a macro grid end at the macro. The head buffer macros therefore
+# join the core's own M5 straps, which run on through the row to M8.
 define_pdn_grid -name head_buffer -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.8 1.8 1.8 1.8}
 add_pdn_connect -grid head_buffer -layers {M4 M5}

@@ -289,8 +289,8 @@ regexp -line {^export MAX_ROUTING_LAYER *= *(\S+)} $config -> highest
 verdict signal_layers [expr {$lowest eq "M2" && $highest eq "M7"}] "signals on $lowest to $highest"
 
 # Supply pins on M8 and M9 only. On M6 and M7 the grid has via pads alone,
-# no straps, and none at all over the head buffer row, where M6 is the
-# only east-west layer across the beat.
+# never straps, and over the head buffer row, where M6 is the only
+# east-west layer across the beat, no supply wire at all.
 set band_ly [dict get $plan die_uy]
 set band_uy [dict get $plan die_ly]
 dict for {slot inst} $slots {
@@ -298,7 +298,8 @@ dict for {slot inst} $slots {
   set band_uy [expr {max($band_uy, [um [[$inst getBBox] yMax]] + 2.0)}]
 }
 set faults {}
-set row_shapes 0
+set row_spans {}
+set row_faults 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -328,13 +329,30 @@ foreach net [$block getNets] {
       }
       set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
       if {"M6" in $layers && $y > $band_ly && $y < $band_uy} {
-        incr row_shapes
+        lappend row_spans [list [um [$box yMin]] [um [$box yMax]]]
+        if {![$box isVia] && max([um [$box getDX]], [um [$box getDY]]) > 2.0} {
+          incr row_faults
+        }
       }
     }
   }
 }
 verdict supply_layers [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [lrange [lsort -unique $faults] 0 9] : "supply pins on M8 and M9, no straps on M6 and M7"}]
-verdict head_buffer_row_m6 [expr {$row_shapes == 0}] "$row_shapes supply shapes on M6 over the head buffer row"
+# M6 tracks under the supply shapes over the row, from their merged spans
+set row_taken 0.0
+set span_top -1.0
+foreach span [lsort -real -index 0 $row_spans] {
+  lassign $span low high
+  if {$low > $span_top} {
+    set row_taken [expr {$row_taken + $high - $low}]
+    set span_top $high
+  } elseif {$high > $span_top} {
+    set row_taken [expr {$row_taken + $high - $span_top}]
+    set span_top $high
+  }
+}
+set row_tracks [expr {int(ceil($row_taken / 0.064))}]
+verdict head_buffer_row_m6 [expr {$row_faults == 0}] "$row_faults supply straps on M6 over the head buffer row, $row_tracks M6 tracks under via pads"
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -293,10 +293,33 @@ $(DEFS)/5_route.def: $(STAMPS)/route.sha $(DEFS)/5_1_grt.def
 route: $(DEFS)/5_route.def
 .PHONY: route
 
-# Final report, GDS and the files that sign-off reads
-$(eval $(call stamp,final,$(STAMPS)/route.sha flow/final.tcl flow/picture.tcl))
+# Slew repair on the routed database. It reads the router's database with
+# fillers and writes the one that the final stage reads.
+ECO_SLEW_MARGIN ?= 10
 
-$(FINAL_DIR)/brambling.gds: $(STAMPS)/final.sha $(DEFS)/5_route.def
+$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl,$(ECO_SLEW_MARGIN)))
+
+$(DEFS)/5_eco.def: $(STAMPS)/eco.sha $(DEFS)/5_route.def
+	mkdir -p $(REPORTS)/eco
+	REPORT_DIR=$(REPORTS)/eco REPORT_DB=$(ORFS_RESULTS)/5_3_fillcell.odb REPORT_WIRES=extracted \
+	  REPORT_SDC=constraints/brambling_func.sdc SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
+	  TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_DB_OUT=$(ORFS_RESULTS)/5_route.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(REPORTS)/eco/eco.log 2>&1 || { tail -20 $(REPORTS)/eco/eco.log; exit 1; }
+	cat $(REPORTS)/eco/summary.txt
+	test -f $(REPORTS)/eco/eco_drc.rpt
+	echo "drc $$(grep -c '^violation type' $(REPORTS)/eco/eco_drc.rpt)" > $(REPORTS)/eco/drc.txt
+	cat $(REPORTS)/eco/drc.txt
+	grep -q '^drc 0$$' $(REPORTS)/eco/drc.txt
+	DEF_DB=$(ORFS_RESULTS)/5_route.odb DEF_OUT=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(DEFS)/5_eco.log 2>&1
+
+eco: $(DEFS)/5_eco.def
+.PHONY: eco
+
+# Final report, GDS and the files that sign-off reads
+$(eval $(call stamp,final,$(STAMPS)/eco.sha flow/final.tcl flow/picture.tcl))
+
+$(FINAL_DIR)/brambling.gds: $(STAMPS)/final.sha $(DEFS)/5_eco.def
 	$(call orfs,final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call orfs,gds,do-gds)
 	mkdir -p $(FINAL_DIR)
@@ -305,7 +328,7 @@ $(FINAL_DIR)/brambling.gds: $(STAMPS)/final.sha $(DEFS)/5_route.def
 	$(call report_stage,final,$(ORFS_RESULTS)/6_final.odb,extracted)
 	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FINAL_DIR)/brambling.def PICTURE_OUT=$(REPORTS)/final/layout.png \
 	  $(PICTURE_RUN) flow/picture.tcl > $(REPORTS)/final/picture.log 2>&1
-	$(call run_line,final,$$(cat $(REPORTS)/route/drc.txt))
+	$(call run_line,final,$$(cat $(REPORTS)/eco/drc.txt))
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 final: $(FINAL_DIR)/brambling.gds
@@ -328,3 +351,23 @@ signoff: final
 	done; \
 	echo "signoff: $$failed of 4 steps failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# The committed pictures are made small from the stages' own: the routed
+# layout for the README, and the global route congestion of the clock
+# tree stage's DEF for the run record.
+layout-picture: $(FINAL_DIR)/brambling.gds
+	convert $(REPORTS)/final/layout.png -resize 640x -colors 32 -strip PNG8:doc/layout.png
+
+congestion-picture: $(DEFS)/4_cts.def
+	mkdir -p $(REPORTS)/grt
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(DEFS)/4_cts.def PICTURE_OUT=$(REPORTS)/grt/congestion.png \
+	  PICTURE_REPORT=$(REPORTS)/grt/congestion_picture.rpt \
+	  $(PICTURE_RUN) -threads $(FLOW_THREADS) flow/congestion.tcl > $(REPORTS)/grt/congestion_picture.log 2>&1 \
+	  || { tail -5 $(REPORTS)/grt/congestion_picture.log; exit 1; }
+	convert $(REPORTS)/grt/congestion.png -resize 800x -colors 64 -strip PNG8:runs/congestion.png
+
+.PHONY: layout-picture congestion-picture

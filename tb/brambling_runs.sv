@@ -26,6 +26,11 @@ package brambling_runs;
     logic [511:0] data;
   } stimulus_t;
 
+  typedef struct {
+    int source;
+    int target;
+  } lane_pair_t;
+
   class run_builder;
 
     stimulus_t     stimulus [$];
@@ -635,6 +640,20 @@ package brambling_runs;
       h.clear(); h.options(8'd0, 8'd3, {h.padn(24), 8'h05, 8'd60}); h.upper(8'd6);
       directed_both(h, 150, verdict_of(1, 4, 6, 72, 8'h01), "overrun from beat 0 past beat 1");
 
+      // Overruns from slots 4 to 7 of beats 1 and 2
+      // The option data bytes are Pad1, which makes a walk from any later lane
+      // land exactly on the beat end. Only the walk from the option start overruns.
+      for (int beat = 1; beat <= 2; beat++)
+        for (int lane = 32; lane < 63; lane++) begin
+          h.clear();
+          h.options(8'd0, 8'(8 * beat + 2),
+                    {h.padn(64 * beat + lane - 42), 8'h05, 8'(64 - lane + $urandom_range(8))});
+          h.fill(64 * beat + lane + 2, 64 * beat + 64, 8'd0);
+          h.upper(8'd6);
+          directed_both(h, 64 * beat + 86, verdict_of(1, 4, 6, 8'(64 * beat + 64), 8'h01),
+                        "overrun at the end of a later beat");
+        end
+
       // Four, five and more checked options in a beat
       h.clear();
       h.options(8'd0, 8'd2, {h.option(8'h05, 0), h.pad1(), h.option(8'h07, 0), h.padn(3), h.option(8'h09, 1),
@@ -689,6 +708,18 @@ package brambling_runs;
       directed_both(h, 60, verdict_of(1, 7, 0, 0, 8'h01), "options past L not counted");
       h.clear(); h.options(8'd0, 8'd3, {short_options(4, 8'h05), h.padn(9), h.option(8'h3F, 0)}); h.upper(8'd6);
       directed(h, 60, verdict_of(2, 9, 0, 0, 8'h01), verdict_of(2, 9, 0, 0, 8'h01), "fifth option at L - 1");
+
+      // Four or five checked options at random lanes of beat 1, the trap
+      // option of profile 1 last among them
+      for (int i = 0; i < 384; i++) begin
+        h.clear(); h.options(8'd0, 8'd10, {data_piece(8'd1, 22), trap_pieces(64, 3 + i % 2)}); h.upper(8'd6);
+        if (i % 2 == 0)
+          directed(h, 128, verdict_of(1, 7, 6, 0, 8'h01), verdict_of(2, 1, 6, 0, 8'h01), "four options in beat 1",
+                   0, 1);
+        else
+          directed(h, 128, verdict_of(2, 9, 6, 0, 8'h01), verdict_of(2, 9, 6, 0, 8'h01), "five options in beat 1",
+                   0, 1);
+      end
 
       // Random option areas
       for (int i = 0; i < 30; i++) begin
@@ -936,10 +967,58 @@ package brambling_runs;
       directed(h, 256, plain, rules, "designed option walk", gaps, 2);
     endfunction
 
+    // Step of size bytes along a designed walk: Pad1, PadN, or an option
+    // that profile 1 permits
+    function byte_list_t step_piece(input int size, input logic checked);
+      if (size == 1)
+        return head_builder::pad1();
+      return data_piece(checked ? permitted_kind() : 8'd1, size);
+    endfunction
+
+    // Walk carried into a beat at lane source. It steps to lane target and
+    // leaves from there for lane exit_lane of the next beat.
+    function byte_list_t network_beat(input lane_pair_t pair, input int exit_lane);
+      byte_list_t body;
+      byte_list_t piece;
+      body  = step_piece(pair.target - pair.source, 1'b0);
+      piece = step_piece(64 + exit_lane - pair.target, $urandom_range(3) == 0);
+      body  = {body, piece};
+      return body;
+    endfunction
+
+    // One hop-by-hop area to byte 256. The walk enters beat 1 at the first
+    // source lane and beat 2 at the second, and meets the trap option of
+    // profile 1 in beat 3. Each pair exercises the lookup of its target lane
+    // from its source lane in the suffix network, which sets the carried exit.
+    function void network_head(input head_builder h, input lane_pair_t first, input lane_pair_t second);
+      byte_list_t body;
+      byte_list_t piece;
+      int         exit_lane;
+      h.clear();
+      fill      = $urandom_range(1);
+      exit_lane = $urandom_range(62);
+      body      = data_piece(8'd1, 22 + first.source);
+      piece     = network_beat(first, second.source);
+      body      = {body, piece};
+      piece     = network_beat(second, exit_lane);
+      body      = {body, piece};
+      piece     = data_piece(8'h3F, 2);
+      body      = {body, piece};
+      piece     = slot_pieces(62 - exit_lane, 0);
+      body      = {body, piece};
+      if (body.size() != 214)
+        model_error($sformatf("network walk holds %0d bytes", body.size()));
+      h.options(8'd0, 8'd26, body);
+      h.upper(8'd6);
+      directed(h, 256, verdict_of(2, 8, 6, 0, 8'h01), verdict_of(2, 1, 6, 0, 8'h01), "walk through the suffix network",
+               0, 1);
+    endfunction
+
     function void test_walks();
       head_builder h;
       int          lanes [3];
       logic [2:0]  kinds;
+      lane_pair_t  pairs [$];
       h = new();
 
       // Every entry lane of beat 1, carried or after a type byte in lane 63,
@@ -957,6 +1036,14 @@ package brambling_runs;
         fill       = $urandom_range(2);
         walk_head(h, i % 4, lanes, 3'($urandom), $urandom_range(3), (i % 8 == 7) ? 2 : 0);
       end
+
+      // Every pair of entry lane and later lane, two pairs a head
+      for (int source = 0; source < 63; source++)
+        for (int target = source + 1; target < 64; target++)
+          pairs.push_back('{source, target});
+      pairs.shuffle();
+      for (int i = 0; i + 1 < pairs.size(); i += 2)
+        network_head(h, pairs[i], pairs[i + 1]);
     endfunction
 
     // -------------------------------------------------------------------------

@@ -1,12 +1,11 @@
 # ===========================================================================
-# eco.tcl   Slew repair on the routed database
+# eco.tcl   Slew and hold repair on the routed database
 # ===========================================================================
 
-# Sign-off extracts a few percent more slew than the router's estimate, so
-# nets that routing left just within the limit can end just over it. Such
-# nets are repaired here on the extracted wires, to a margin below the
-# limit, and only the cells and nets that changed are placed and routed
-# again.
+# Routing can leave a net just over the slew limit, or a path just short of
+# hold, where the global route estimate had them within. Such nets and
+# paths are repaired here on the extracted wires, with a margin, and only
+# the cells and nets that changed are placed and routed again.
 
 source [file join [file dirname [info script]] open_stage.tcl]
 
@@ -15,14 +14,19 @@ set margin $::env(ECO_SLEW_MARGIN)
 
 # The tester switches scan_en between shift and capture, so its buffer
 # tree must meet the slew limit although each mode holds it constant.
+# Slew is therefore judged and repaired with scan_en live, and hold with
+# scan_en at 0 as in the functional mode.
+
+# ---------------------------------------------------------------------------
+# Slew and hold before the repair
+# ---------------------------------------------------------------------------
+
 unset_case_analysis [get_ports scan_en]
-
-# ---------------------------------------------------------------------------
-# Slew before the repair
-# ---------------------------------------------------------------------------
-
 report_check_types -max_slew -violators -scene slow > $out/slew_before.txt
 set before [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+set hold_before [worst_slack -min -scene fast]
+set hold_worst  [expr {min($hold_before, [worst_slack -min -scene slow])}]
 
 # ---------------------------------------------------------------------------
 # Snapshot of every cell and net
@@ -64,7 +68,17 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $margin -cap_margin 0
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold is repaired only where a path is short of the margin. The repair
+# otherwise pads thousands of paths that already meet it.
+if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+  puts [format "ECO: worst hold slack %.1f ps, no hold repair" $hold_worst]
+}
 
 # Cells that kept their master stay where they are while the new and
 # resized ones are legalized.
@@ -116,17 +130,22 @@ global_connect
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
-# Slew after the repair
+# Slew and hold after the repair
 # ---------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators -scene slow > $out/slew_after.txt
 set after [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+set hold_after [worst_slack -min -scene fast]
 set summary [open $out/summary.txt w]
 puts $summary "changed_cells   $changed"
 puts $summary "rerouted_nets   $rerouted"
 puts $summary "slew_before     $before"
 puts $summary "slew_after      $after"
+puts $summary [format "hold_ff_before  %.1f" $hold_before]
+puts $summary [format "hold_ff_after   %.1f" $hold_after]
 close $summary
 
 write_db $::env(ECO_DB_OUT)

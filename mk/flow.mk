@@ -293,17 +293,18 @@ $(DEFS)/5_route.def: $(STAMPS)/route.sha $(DEFS)/5_1_grt.def
 route: $(DEFS)/5_route.def
 .PHONY: route
 
-# Slew repair on the routed database. It reads the router's database with
-# fillers and writes the one that the final stage reads.
+# Slew and hold repair on the routed database. It reads the router's
+# database with fillers and writes the one that the final stage reads.
 ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
 
-$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl,$(ECO_SLEW_MARGIN)))
+$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl,$(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)))
 
 $(DEFS)/5_eco.def: $(STAMPS)/eco.sha $(DEFS)/5_route.def
 	mkdir -p $(REPORTS)/eco
 	REPORT_DIR=$(REPORTS)/eco REPORT_DB=$(ORFS_RESULTS)/5_3_fillcell.odb REPORT_WIRES=extracted \
 	  REPORT_SDC=constraints/brambling_func.sdc SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
-	  TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_DB_OUT=$(ORFS_RESULTS)/5_route.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(REPORTS)/eco/eco.log 2>&1 || { tail -20 $(REPORTS)/eco/eco.log; exit 1; }
 	cat $(REPORTS)/eco/summary.txt

@@ -27,7 +27,7 @@ coverage:
 	$(SIGNOFF) run signoff/$(TOP).toml --only coverage -j $(JOBS) --out $(BUILD)/signoff/coverage
 
 function:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/function
 
 # ---------------------------------------------------------------- CI
 # Every step runs even when an earlier one fails, so that one landing shows

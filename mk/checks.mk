@@ -164,3 +164,18 @@ check-slvt-test:
 	@echo "CHECK-SLVT-TEST PASS: the check refused 40% SLVT and a cell of no known flavour"
 
 .PHONY: check-slvt check-slvt-test
+
+# ---------------------------------------------------------------------------
+# Room for the ECO
+# ---------------------------------------------------------------------------
+
+# Free sites and clock leaf fan-out in the table channels and the spine,
+# on the final layout. A report, not a check.
+ROOM_DEF ?= $(FINAL_DIR)/brambling.def
+
+eco-room: $(ROOM_DEF)
+	@mkdir -p $(CHECK_BUILD)
+	ROOM_LEFS="$(FLOW_LEFS)" ROOM_DEF=$(ROOM_DEF) ROOM_OUT=$(CHECK_BUILD)/eco_room.txt \
+	  $(LAYOUT_RUN) scripts/eco_room.tcl > $(CHECK_BUILD)/eco_room.log 2>&1 || { tail -5 $(CHECK_BUILD)/eco_room.log; exit 1; }
+	cat $(CHECK_BUILD)/eco_room.txt
+.PHONY: eco-room

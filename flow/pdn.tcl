@@ -34,6 +34,24 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $plan m5_width] -spacing [d
 set width  0.48
 set pitch  10.8
 add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 2.0
+
+# Over the head buffer row a second set of pairs, a quarter pitch above the
+# first, doubles the M8 straps that meet each macro's grid.
+set core_ly [dict get $plan core_ly]
+set row_low  [dict get $plan core_uy]
+set row_high [dict get $plan core_ly]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set box [$inst getBBox]
+    set row_low  [expr {min($row_low, [$box yMin] / double([dict get $plan dbu]) - 2.0 - $core_ly)}]
+    set row_high [expr {max($row_high, [$box yMax] / double([dict get $plan dbu]) + 2.0 - $core_ly)}]
+  }
+}
+set extra [expr {2.0 + $pitch / 4}]
+set first [expr {int(ceil(($row_low - $extra) / $pitch))}]
+set last  [expr {int(floor(($row_high - $width - $pitch / 2 - $extra) / $pitch))}]
+add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
+  -offset [expr {$extra + $first * $pitch}] -number_of_straps [expr {$last - $first + 1}]
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset 2.0
 
 # Cut pitches above M5 keep the via arrays within the V6, V7 and V8

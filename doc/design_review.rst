@@ -14,9 +14,8 @@ implementation plan or the Brambling-EHP interface specification, and the
 test or run that covers it.
 
 Tests are runs of ``tb/brambling_tb.sv``, named by their ``test=`` argument
-and listed in the Brambling-EHP implementation plan, section 10.1. A run
-that does not exist yet is named by what will cover the row. Its record
-will be kept in ``runs/``.
+and listed in the Brambling-EHP implementation plan, section 10.1. Flow
+runs are named by their number in ``runs/runs.rst``.
 
 1 Plan review
 =============
@@ -50,8 +49,8 @@ The faults found in the plan are given in the following table.
      - The spine is about 40 um and the columns about 25 um. The tops of
        the head buffer macros lie 7 um below the north edge, so their halos
        stay out of the port band.
-     - First placement run record in ``runs/`` (spine density from
-       ``scripts/check_floorplan``).
+     - Run 002 (``runs/002_placed_timing.rst``) and run 3d: spine density
+       52.3% at placement, from ``scripts/check_floorplan.tcl`` in CI.
    * - R3
      - high
      - Two routing headers in one head (type 2 permitted, then type 0
@@ -114,15 +113,16 @@ The faults found in the plan are given in the following table.
      - ``beat_pipeline`` carries the 512 bits through ranks 1 to 8 in the
        slot columns, gated on valid. Area and core size were recomputed
        (about 242 x 121 um).
-     - First synthesis run record in ``runs/``, cell count by unit.
+     - Run 001 (``runs/001_first_synthesis.rst``): cell count by unit,
+       7,464 cells in ``beat_pipeline``.
    * - R10
      - medium
      - Three rounds of pointer doubling over 48 states, with wire across
        the beat, take about 1.2 to 1.6 ns against one rank.
      - The chain resolution is spread over ranks 2 and 3, and the chain
        carry stays at rank 4.
-     - Placed timing at SS, worst paths of the chain network in the run
-       record in ``runs/``.
+     - Run 002: placed timing at SS with the worst paths. Run 3d
+       (``runs/003_first_full_pass.rst``): routed timing at SS.
    * - R11
      - medium
      - The plan crossed the beat on M5 to M7, but M5 and M7 run north to
@@ -131,8 +131,9 @@ The faults found in the plan are given in the following table.
      - The east-west wiring of the networks is budgeted on M2, M4 and M6 in
        the band between the macro rows, and M6 carries no straps over the
        head buffer row.
-     - First global route run record in ``runs/``, congestion and overflow
-       by layer.
+     - Run 3d: global route usage by layer with no overflow, the
+       congestion picture, and 25 M6 tracks under the via stacks over the
+       row from ``scripts/check_floorplan.tcl``.
    * - R12
      - medium
      - ``rst_n`` and the head state fed registers all over the die directly
@@ -140,15 +141,19 @@ The faults found in the plan are given in the following table.
        30 ps window.
      - ``rst_n`` is registered once on the port branch, and the head state
        is computed at rank 1 from rank 0.
-     - Sign-off clocks check on the port registers, with the skew figures
-       in the run record.
+     - Run 3d: sign-off clocks check, and the port registers' spread
+       (16.5 ps at SS) in the run record.
    * - R13
      - medium
      - The IR budget counted only the 38 mW of macros, but the drop is taken
        at the full power of the workload.
      - The grid is sized for macros and cells (40 to 80 mW estimated) until
        the workload power is measured.
-     - Sign-off ir at the power of the workload run.
+     - Runs 3a to 3d (``runs/003_first_full_pass.rst``): sign-off ir at the
+       power of the workload run. The first grid failed (28% and 34%, then
+       3.77% and 3.67%, then 2.48% and 3.57%) and was mended in three
+       steps, as the record of run 003 says.
+       Run 3d passed with 1.46% on VDD and 2.01% on VSS.
    * - R14
      - medium
      - The ECO needs the top bits of the option types at ranks 10 and 11
@@ -157,21 +162,22 @@ The faults found in the plan are given in the following table.
      - The ECO is sized at about 100 cells. Placement room and clock leaf
        headroom are kept in the table channels and along the profile
        pipeline of the spine.
-     - ECO run record in ``runs/``, with cells added and moved and the clock
-       leaves and chains of the new flops.
+     - Run 3d: free sites and clock leaf fan-out in the table channels and
+       the spine (``make eco-room``). The ECO's own run is not made yet.
    * - R15
      - low
      - The register budget took a scan flop clock to output of 90 ps at SS,
        where it is about 110 ps.
      - The budget was corrected to about 630 ps of logic and wire per rank.
-     - Placed timing at SS in the run record in ``runs/``.
+     - Run 002 and run 3d: placed and routed timing at SS.
    * - R16
      - low
      - Hold into the SRAM inputs was to come from early macro clocks, but it
        is met mostly by the clock to output of the launching flop at FF.
      - The macro clock pins are leaves of the register tree, with no early
        skew planned.
-     - Sign-off hold at FF, with the hold buffer count in the run record.
+     - Runs 3c and 3d: sign-off hold at FF, and the hold repair after
+       global routing in the run record.
 
 2 Review cases of the specification
 ===================================

@@ -152,36 +152,38 @@ which is roughly 12 to 14 gate levels.
 4 Units
 =======
 
-Each unit is one module in its own file. The cell counts are the estimates
-of this plan and will be replaced by the counts of the first synthesis. The
-region is the floorplan region of section 7. The units are given in the
-following table.
+Each unit is one module in its own file. The region is the floorplan
+region of section 7. The units are given in the following table, with the
+plan's estimate and the count of the synthesis of commit ``b24ce41``
+(run 2e, 150 ps synthesis margin).
 
-===================  ======================================  =====  ==============  =================
-Unit                 Work                                    Ranks  Region          Cells (estimate)
-===================  ======================================  =====  ==============  =================
-``option_network``   byte decoders, slot walks, suffix       1-4    slot columns    18,000
+===================  ======================================  =====  ==============  =================  ======
+Unit                 Work                                    Ranks  Region          Cells (estimate)   Cells
+===================  ======================================  =====  ==============  =================  ======
+``option_network``   byte decoders, slot walks, suffix       1-4    slot columns    18,000             26,386
                      network
-``option_carry``     option carry loop                       5      spine           1,500
-``option_walk``      start masks, malformed checks           6-7    slot columns    4,000
-``option_selector``  selector, option limit, type            8-9    spine           5,000
+``option_carry``     option carry loop                       5      spine           1,500              1,530
+``option_walk``      start masks, malformed checks           6-7    slot columns    4,000              8,019
+``option_selector``  selector, option limit, type            8-9    spine           5,000              4,359
                      extraction
-``chain_decoder``    slot length decoders, chain resolution  1-3    slot columns    3,000
-``chain_carry``      chain carry loop, chain results         4-5    spine           2,500
-``beat_pipeline``    beat bytes through ranks 1 to 8         1-8    slot columns    4,300
-``policy_lookup``    SRAM wrappers, profile select, capture  10-11  table channels  2,500
-``verdict_merge``    first-cause merge, verdict packing      12     spine           1,500
-``config_decoder``   configuration commands, read data       9      spine           1,200
-``head_buffer``      macro wrappers, pointers, output mux    1, 12  slot columns    1,500
-``ingress_stage``,   head-in and head-out registers,         0, 13  port band       3,000
+``chain_decoder``    slot length decoders, chain resolution  1-3    slot columns    3,000              10,907
+``chain_carry``      chain carry loop, chain results         4-5    spine           2,500              1,960
+``beat_pipeline``    beat bytes through ranks 1 to 8         1-8    slot columns    4,300              7,464
+``policy_lookup``    SRAM wrappers, profile select, capture  10-11  table channels  2,500              848
+``verdict_merge``    first-cause merge, verdict packing      12     spine           1,500              1,089
+``config_decoder``   configuration commands, read data       9      spine           1,200              293
+``head_buffer``      macro wrappers, pointers, output mux    1, 12  slot columns    1,500              59
+``ingress_stage``,   head-in and head-out registers,         0, 13  port band       3,000              2,894
 ``egress_stage``     sideband pipeline, reset register
-``brambling``        top, clock mux, scan ports                     spine           100
-Wrappers             ``sram_256x64``, ``sram_64x64_2p``,                            0
+``brambling``        top, clock mux, scan ports                     spine           100                1,658
+Wrappers             ``sram_256x64``, ``sram_64x64_2p``,                            0                  0
                      ``clock_gate``, ``clock_mux``
-===================  ======================================  =====  ==============  =================
+===================  ======================================  =====  ==============  =================  ======
 
-The sum is about 48,100 cells. Repair buffers, scan and the clock tree come
-on top of it.
+The plan's sum was about 48,100 cells, and synthesis gives 67,466, because
+the option network, the chain decoder and the beat pipeline are larger than
+estimated (the record of run 001 says why). Repair buffers, scan and
+the clock tree come on top of it.
 
 5 Memories
 ==========
@@ -283,20 +285,25 @@ for them.
 
 The core is sized so that cells and macros fill 48% of it, and the die is a
 2:1 rectangle with a margin of four rows (1.08 um) on every side. The cell
-area is the estimate of this plan (about 0.167 um2 per cell), and will be
-replaced by the area of the first synthesis, which sets the outline that is
-frozen with the RTL. The derivation is given in the following table.
+area is taken from the synthesized netlist by the outline script, so the
+outline follows the RTL. The plan's derivation from its estimate and the
+outline of the synthesis of commit ``b24ce41`` are given in the following
+table.
 
-===============================  =========================================
-Quantity                         Value
-===============================  =========================================
-Cell area (estimate)             8,000 um2
-Macro area                       6 x 702.2 + 8 x 234.1 = 6,086 um2
-Core area needed at 48%          14,086 / 0.48 = 29,346 um2
-Die                              245.70 x 122.85 um
-Core                             243.54 x 120.69 um (4,510 sites, 447 rows)
-Starting utilization             47.9%
-===============================  =========================================
+===============================  ==========================================  ==========================
+Quantity                         Plan estimate                               Synthesis of ``b24ce41``
+===============================  ==========================================  ==========================
+Cell area                        8,000 um2                                   9,700 um2
+Macro area                       6 x 702.2 + 8 x 234.1 = 6,086 um2           6,086 um2
+Core area needed at 48%          14,086 / 0.48 = 29,346 um2                  32,888 um2
+Die                              245.70 x 122.85 um                          259.74 x 129.87 um
+Core                             243.54 x 120.69 um                          257.58 x 127.71 um
+Starting utilization             47.9%                                       48.0%
+===============================  ==========================================  ==========================
+
+The coordinates below were derived on the plan's estimate. The floorplan
+script derives them from the core that it is given, so the built floorplan
+keeps the same proportions on the larger core.
 
 Coordinates below are in um from the lower-left corner of the core and are
 snapped to the site (0.054 um) and row (0.27 um) grid. The floorplan script
@@ -407,7 +414,7 @@ M2                     0.036 um   1 of the 7 tracks of a row (rail)    22.2
 M4                     0.048 um   none                                 20.8
 M6                     0.064 um   4 tracks under each M8 strap, for    14.9
                                   the via stacks
-M6, head buffer row    0.064 um   none                                 15.6
+M6, head buffer row    0.064 um   13 tracks under the M8 via stacks    15.1
 =====================  =========  ===================================  ===========
 
 The fewest tracks cross the beat at a cut that passes through a head buffer
@@ -418,15 +425,15 @@ are given in the following table.
 Band                         Height      M2     M4     M6     Sum
 ===========================  ==========  =====  =====  =====  =====
 Port band                    7.10 um     158    148    106    412
-Head buffer row              28.00 um    0      0      437    437
+Head buffer row              28.00 um    0      0      424    424
 Band between the macro rows  43.59 um    969    908    649    2,526
 Table row                    42.00 um    0      0      625    625
-Total                                    1,127  1,056  1,817  4,000
+Total                                    1,127  1,056  1,804  3,987
 ===========================  ==========  =====  =====  =====  =====
 
 M2 is left to local wiring and to short hops between neighbouring slots,
 because its resistance makes it slow over the beat. The long wires are
-therefore planned on M4 and M6, which give 2,873 tracks, or 2,155 after the
+therefore planned on M4 and M6, which give 2,860 tracks, or 2,145 after the
 25% that the global router keeps in reserve.
 
 The wires that cross a cut are estimated from the data flow of section 3,
@@ -474,59 +481,52 @@ carry loops in section 9.
 ----------
 
 The grid is built from the rails up to a mesh whose M9 straps are the
-supply pins of the block. M6 carries no straps, and over the head buffer
-row no via stack passes through it, because there it is the only layer that
-crosses the beat. An M8 pair is placed just outside each edge of that row.
-The grid is given in the following table.
+supply pins of the block. M6 carries no straps. Over the head buffer row,
+where M6 is the only layer that crosses the beat, it holds only the via
+stacks under the M8 straps. The grid is given in the following table.
 
 ===========================  ============  ==================  ===============================
 Layer                        Width (um)    Pitch (um)          Use
 ===========================  ============  ==================  ===============================
 M1, M2                       0.018         0.54 per net        rails on every row boundary
 M5                           0.120         2.16 per pair       straps over the cell rows
-M5                           0.504         four per net over   macro grid, joined to the M4
-                                           each macro          power pins of the macro
-M8                           0.48          10.8 per pair       horizontal mesh
+M5                           0.504         four per net over   macro grid of each table and
+                                           each macro          head buffer macro, joined to
+                                                               the M4 power pins of the macro
+M8                           0.48          10.8 per pair       horizontal mesh over the whole
+                                                               core
+M8                           0.48          10.8 per pair,      second set over the head buffer
+                                           2.7 above the mesh  row
 M9                           0.48          10.8 per pair       vertical mesh, supply pins
 ===========================  ============  ==================  ===============================
 
-M2 joins M5 through a via stack at every crossing. M5 joins M8 through
-stacks of four cuts per level at every crossing outside the head buffer
-row. Inside that row the M5 straps of the cells and of the head buffer
-macros reach M8 only at the two pairs beside the row, about 34 um apart.
+M2 joins M5 through a via stack at every crossing, and M5 joins M8
+through stacks of up to four cuts per level at every crossing. Each macro
+grid meets the M8 straps that cross its macro, about five of each net for
+a head buffer macro. The via stacks under the M8 straps over the head
+buffer row take 25 of the 437 M6 tracks there, as the floorplan check
+reports.
 
 8.2 IR drop
 -----------
 
 The supply at the setup corner is 0.63 V, so a drop of 3% is 18.9 mV on
-each rail (21.0 mV at the typical 0.70 V). The drop is taken at the power
-of the workload, which is 38 mW of macros (6 x 3 mW + 8 x 2.5 mW) and an
-estimated 40 to 80 mW of cells until the workload power is measured. At
-0.63 V that is 60 mA for the macros and up to 127 mA for the cells. The
-drop is measured from the M9 pins, so the 3% is the share of this block
-alone.
+each rail (21.0 mV at the typical 0.70 V, where sign-off measures it).
+The drop is taken at the power of the workload, with 3 mW for each table
+and 2.5 mW for each head buffer macro added to its own Liberty power, and
+is measured from the M9 pins, so the 3% is the share of this block alone.
 
-The worst point is expected among the cells beside the head buffer macros,
-where the M5 straps run 34 um with no connection to M8. The budget for that
-path is given in the following table. The figures are estimates from the
-platform's resistances and 80 mW of cells, spread at 5.45 uA/um2 over the
-rows.
-
-==============================================  ===========
-Part of the path                                Drop (mV)
-==============================================  ===========
-M1 and M2 rails between M5 straps               0.05
-M2 to M5 via stacks                             0.3
-M5 straps across the head buffer row            6.6
-M5 to M8 via stacks at the edge of the row      1.9
-M8 and M9 mesh from the M9 pins                 10.0
-Total                                           18.9
-==============================================  ===========
-
-The head buffer macros draw 4.0 mA each through four 0.504 um straps per
-net, which gives about 3.9 mV along the straps and 1.8 mV in their via
-stacks, well within the same budget. The tables meet M8 every 10.8 um, so
-their drop is smaller.
+The M5 strap of 0.12 um has about 5 ohm/um (the platform's 19.3 ohm/um at
+the minimum width of 0.032 um), so M5 can carry current only a few
+microns. With M8 every 5.4 um for each net, no cell is more than 5.4 um of
+M5 from an M8 strap of its net. The head buffer macros draw the most
+current in the smallest area, about 9 mA each at the workload, so their
+own grid and the denser M8 over their row set the drop. The grid was
+reached in three steps, each after a sign-off run that failed on this
+drop at the head buffer macros, as the record of run 003 says (28% and
+34% without M8 over the row, 3.77% and 3.67% with the core's narrow
+straps over the macros, 2.48% and 3.57% with one M8 set). The final grid
+reads 1.46% on VDD and 2.01% on VSS (run 3d).
 
 9 Timing budgets
 ================
@@ -597,6 +597,10 @@ Run                        Covers
 ``test=sequence``          head sequences, gaps and beats outside a head
 ``test=random``            random heads against the model, with
                            ``seed=1`` and ``seed=2``
+``test=walks``             option walks designed lane by lane across beats,
+                           whose filler bytes hold a dropping type
+``test=slots``             headers entering at every slot, with idle cycles
+                           inside heads
 =========================  ================================================
 
 The workload figures are held to the goals of the sign-off limits
@@ -606,11 +610,12 @@ The workload figures are held to the goals of the sign-off limits
 10.2 Checks
 -----------
 
-The sign-off command ``signoff`` is configured for the base revision and
-for the ECO revision, whose configuration adds a frozen table. The project
+The sign-off command ``signoff`` is configured for the base revision, and
+the ECO revision will add a configuration with a frozen table. The project
 adds its own scripts for the targets that the command does not measure.
-These scripts are planned and do not exist yet. The checks are given in the
-following table.
+The block is one flat level with no hardened partition, so flat timing
+across a hierarchy does not apply. The checks are given in the following
+table.
 
 ==============================================  ===============================  =====================
 Check                                           By                               When
@@ -627,17 +632,31 @@ Gate simulation, equivalence, timing in both    sign-off command                
 modes at SS and FF with extracted parasitics,
 clocks, electrical, layout, IR drop, DRC, LVS,
 goals
-Scan shift simulation through all 16 chains     own script                       ``make signoff``
-Four-state reset simulation, no control         own script                       ``make signoff``
-output unknown after reset
-SLVT share at most 35%                          own script                       ``make signoff``
-Outline 2:1 and 48% starting utilization        own script                       ``make signoff``
+Scan shift simulation through all 16 chains     ``tests/scan_shift_tb.sv``       CI on the placed
+                                                                                 netlist, and
+                                                                                 ``make signoff``
+Four-state reset simulation, no control         ``tests/reset_xcheck_tb.sv``     CI, and
+output unknown after reset                                                       ``make signoff``
+SLVT share at most 35%                          ``scripts/check_slvt.tcl``       CI, and
+                                                                                 ``make signoff``
+Outline 2:1 and 48% starting utilization        ``scripts/check_floorplan.tcl``  CI
 ECO cells added or moved, at most 300           own script                       ECO run
 ==============================================  ===============================  =====================
 
 Until one sign-off run passes at both revisions, every miss is listed in
-``signoff/pending`` with its figure. No flow run has been made yet, so every
-figure in this plan that depends on the cells or the layout is an estimate.
+``signoff/pending`` with its figure. Figures in this plan that depend on
+the cells or the layout are estimates unless a run is named, and the run
+records in ``runs/`` give the measured ones.
+
+10.3 RTL freeze
+---------------
+
+The RTL is frozen at commit ``cdb67d8``, the last commit that changed
+``rtl/``, and the freeze was declared with the first full pass to GDS
+(run 003). Its synthesis at 48% starting utilization gives a die of
+259.74 x 129.87 um (core 257.58 x 127.71 um), which is the outline that the
+layout uses. From the freeze on, coverage runs in CI, and a change to the
+RTL needs a reason from a report, a review or a failing test.
 
 11 ECO readiness
 ================
@@ -648,5 +667,8 @@ Brambling-EHP interface specification, section 5.1. It needs the option
 type bits at ranks 10 and 11 (about 16 flip-flops), a multicast flag per
 head carried beside the profile, and about 60 gates, which is about 100
 cells with repair against the limit of 300. Room for them is kept in the
-table channels (about 41% full) and along the profile pipeline in the
-spine, and their flops join existing clock leaves and scan chains.
+table channels and along the profile pipeline in the spine, and their
+flops join existing clock leaves and scan chains. In the final layout of
+run 3d, ``make eco-room`` finds 55.6%, 81.0% and 76.8% of the west,
+centre and east channels free, and 59.4% of the spine, with clock leaves
+of at most 43 sinks there.

@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. runs.rst   Table of flow runs
+.. ===========================================================================
+
+===========
+Flow runs
+===========
+
+Every run that decided something is listed in the following table, with its
+record. Timing is at SS with the functional constraints unless the column
+says otherwise; hold is the worst of SS and FF. A dash marks a figure that
+the stage does not give.
+
+=====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
+Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell um2  Cells   Record
+=====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
+001    f49c0e9    synthesis   -81.4    -5,335   -        -         -      9,428     65,491  001_first_synthesis
+2a     (flow)     placement   +14.7    0.0      -        -         -      11,036    72,017  002_placed_timing
+2b     e10f826    placement   -42.9    -101.7   -        -         -      11,042    71,963  002_placed_timing
+2c     cdb67d8    placement   -77.3    -270.6   -        -         -      11,196    72,333  002_placed_timing
+2d     (scratch)  placement   -19.0    -45.2    -        -         -      11,303    74,008  002_placed_timing
+2e     b24ce41    placement   +21.5    0.0      -        -         -      11,279    73,361  002_placed_timing
+3b     f1b14fd    final       +18.1    0.0      +4.4     1         0      12,625    88,502  003_first_full_pass
+3c     39d9d21    clock tree  +4.8     0.0      +5.5     -         -      12,523    87,748  003_first_full_pass
+3c     39d9d21    global rt   +10.6    0.0      +7.7     1         -      12,771    90,523  003_first_full_pass
+3c     39d9d21    final       +17.4    0.0      +5.9     -         0      12,771    90,525  003_first_full_pass
+3d     5057927    clock tree  +16.3    0.0      +5.3     -         -      12,402    86,363  003_first_full_pass
+3d     5057927    global rt   +15.6    0.0      +6.2     0         -      12,578    88,398  003_first_full_pass
+3d     5057927    final       +13.3    0.0      +5.3     -         0      12,578    88,398  003_first_full_pass
+=====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
+
+The synthesis figures of run 001 are the synthesis tool's own estimate with
+ideal clocks, before any repair.
+
+From run 3b on, the figures are the flow's own after the clock tree, with
+propagated clocks, and after routing with the flow's extraction. The
+overflow counts gcell edges over the router's reserve that still have free
+tracks. The whole sign-off of runs 3b to 3d is in the record of run 003,
+and ``runs/signoff.csv``, written by ``signoff run --record``, holds the
+figures of the last recorded sign-off (run 3d).

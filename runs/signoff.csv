@@ -1,0 +1,19 @@
+name,figure,value
+brambling,bench_beat_rate_gbps,609.52
+brambling,bench_cycles,4416
+brambling,bench_head_rate_mpps,595.24
+brambling,bench_verdict_latency_cycles,14
+brambling,bench_window_end_ns,3700.2
+brambling,bench_window_start_ns,676.2
+brambling,cell_area_um2,12577.5
+brambling,core_area_um2,32895.5
+brambling,die_area_um2,33732.4
+brambling,excepted_endpoints,0
+brambling,exceptions,6
+brambling,hold_slack_ns,0.005355
+brambling,period_ns,0.84
+brambling,power_mw,175.626
+brambling,setup_slack_ns,0.022899
+brambling,synth_cells,67452
+brambling,timed_endpoints,64258
+brambling,wire_length_um,731971

@@ -289,7 +289,19 @@ the macros by 10% either way.
 9 Not checked
 =============
 
-Runs 3b and 3c ran in a second work tree, where the lock could not be
+A ``make signoff`` from a clean checkout of commit ``5057927``, in a
+folder of its own, rebuilt a final DEF identical byte for byte to that of
+run 3d. Its sign-off passed 27 checks and failed record only, because
+``runs/signoff.csv`` was committed after that commit:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL brambling (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SCAN-SHIFT PASS: 16 chains, 15250 flops, shortest 953, longest 954
+   PASS  slvt_share  2.6% of 88398 standard cells are SLVT, limit 35%
+
+Runs 3b and 3c, and that clean run, ran where the lock could not be
 compared. The IR analyses outside the flow, with the layout tool's grid
 analysis on the placed database, are not part of the flow and read about
 half the sign-off's drop, because the placed database has no clock tree,

@@ -55,3 +55,9 @@ min = 609
 [[goal]]
 figure = "bench_verdict_latency_cycles"   # last head beat in to verdict out
 max = 14
+
+# ---------------------------------------------------------------- outline
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline at 48% starting utilization of the frozen netlist: 259.74 x 129.87 um
+min = 33395
+max = 34070

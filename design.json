@@ -62,7 +62,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=walks",
-      "+test=slots"
+      "+test=slots",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -221,7 +221,8 @@ Reason  Cause                                      Position             Action
 ======  =========================================  ===================  =======
 
 Reason 0 is forward with no cause. Reasons 11 to 15 are kept for the
-option-type actions of the late change, and 16 to 63 are spare.
+option-type actions of the ECO revision (section 11), and 16 to 63 are
+spare.
 
 The end cause (reason 7 or 8) applies when the stop header is an extension
 header that does not lie completely inside the head, or is of class
@@ -413,3 +414,90 @@ mode both are 1, the flip-flops are clocked by ``scan_clk`` and the 16
 chains shift from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched in the layout, so in the RTL ``scan_out`` reads zero and
 ``scan_in`` drives nothing.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0 the block runs its function
+on ``scan_clk``. The flip-flops, tables and head buffer are clocked by
+``scan_clk``, and ``clk`` is ignored. Every rule of sections 2 to 9 then
+holds with the rising edge and the cycle of ``scan_clk`` in place of those
+of ``clk``, so heads, verdicts, reset and configuration packets behave as
+in the ``func`` mode. The head-in ports and ``rst_n`` are sampled at the
+rising edge of ``scan_clk``, and the head-out ports change after it. One
+beat can enter at every rising edge, and every beat leaves head-out 14
+cycles of ``scan_clk`` after it entered.
+
+The settings of the test ports are given in the following table.
+
+=============  ===========  ==================  ==============================
+``scan_mode``  ``scan_en``  Clock of the logic  Use
+=============  ===========  ==================  ==============================
+0              0            ``clk``             the ``func`` mode
+1              0            ``scan_clk``        the function on ``scan_clk``
+1              1            ``scan_clk``        the ``shift`` mode
+0              1            ``clk``             not used
+=============  ===========  ==================  ==============================
+
+The clock is selected by a plain AND-OR gate, which is not glitch free.
+``scan_mode`` must therefore change only while both ``clk`` and
+``scan_clk`` are stopped low.
+
+11 ECO revision
+===============
+
+11.1 Option-type actions
+------------------------
+
+The ECO revision ``brambling_eco`` differs from the base revision in one
+rule. An option whose option policy entry reads default (code 0) for the
+head's profile takes the action coded in the top two bits of its type
+(type bits 7 and 6), as given in the following table.
+
+=========  ===============================  =======  ======
+Type bits  Destination                      Action   Reason
+7:6
+=========  ===============================  =======  ======
+00         any                              none     none
+01         any                              drop     11
+10         any                              trap     12
+11         not multicast                    trap     13
+11         multicast                        drop     14
+=========  ===============================  =======  ======
+
+Code 00 leaves the option permitted with no cause, as in the base
+revision. Codes 01 to 11 make the option a cause at its start byte *q*,
+exactly like an entry that reads drop or trap, so the new causes take the
+same place in the order of section 5.1: they are ordered by *q* among the
+other causes, an option overrun at the same position comes first, and no
+other cause can share the position. Reason 15 stays spare. Entries that
+read permit, drop or trap act as in the base revision, whatever the type
+bits are.
+
+11.2 Multicast destination
+--------------------------
+
+The destination is multicast when byte 24 of the head, the first byte of
+the destination address, is 0xFF. The flag is taken from the head's first
+beat and applies to every option of the head. A head whose length *L* is
+at most 24 bytes has no byte 24. Such a head is shorter than 40 bytes, so
+its verdict is drop with reason 7 (section 3.3) and no option of it is
+looked up.
+
+11.3 Special cases
+------------------
+
+The following cases follow from the rules above.
+
+* Options beyond the ``OPTS_PER_BEAT`` looked-up options of a beat are not
+  looked up, so their type bits are not used. The option limit (reason 9)
+  is unchanged.
+* An option with *q* >= *L* is not looked up (section 5.2). In a truncated
+  head an option with *q* < *L* is looked up, and its coded cause at *q*
+  comes before the end cause at *L*.
+* A configuration packet is not parsed, so no option of it is looked up
+  and its verdict stays zero. A head of several beats with ``in_config`` is
+  parsed as an ordinary head, and the coded actions apply to it.
+* The protocol, the transport offset and the header map do not change.
+
+In the base revision the same head gets no cause from a default entry, so
+its verdict is decided by the next cause in byte order, or is forward with
+reason 0 when there is none. Latency, throughput, ports and the
+configuration commands are the same in both revisions.

@@ -36,6 +36,7 @@ package brambling_runs;
     stimulus_t     stimulus [$];
     int            errors = 0;
     logic          report_figures = 1'b0;
+    logic          scan_clock = 1'b0;
     policy_table_t planned_option;
     policy_table_t planned_protocol;
     policy_table_t planned_routing;
@@ -60,18 +61,20 @@ package brambling_runs;
       end
       push_idle(3);
       load_tables();
+      scan_clock = test_name == "scan_clock";
       case (test_name)
-        "workload": test_workload();
-        "chain":    test_chain();
-        "options":  test_options();
-        "ends":     test_ends();
-        "config":   test_config();
-        "reset":    test_reset();
-        "sequence": test_sequence();
-        "random":   test_random();
-        "walks":    test_walks();
-        "slots":    test_slots();
-        default:    return 1'b0;
+        "workload":   test_workload();
+        "chain":      test_chain();
+        "options":    test_options();
+        "ends":       test_ends();
+        "config":     test_config();
+        "reset":      test_reset();
+        "sequence":   test_sequence();
+        "random":     test_random();
+        "walks":      test_walks();
+        "slots":      test_slots();
+        "scan_clock": test_scan_clock();
+        default:      return 1'b0;
       endcase
       push_idle(LATENCY + 8);
       return 1'b1;
@@ -314,8 +317,8 @@ package brambling_runs;
 
     // Same verdict under both profiles
     function void directed_both(input head_builder head, input int length, input logic [31:0] golden,
-                                input string name, input int gaps = 0);
-      directed(head, length, golden, golden, name, gaps);
+                                input string name, input int gaps = 0, input int pushes = 3);
+      directed(head, length, golden, golden, name, gaps, pushes);
     endfunction
 
     function byte_list_t short_options(input int total, input logic [7:0] first_kind);
@@ -482,6 +485,26 @@ package brambling_runs;
       directed_both(h, 160, verdict_of(0, 0, 43, 0, 8'h0A), "non-first fragment in beat 1, routing bytes");
       h.clear(); h.padded_options(8'd60, 8'd25); h.fragment(13'd3, 1'b0); h.upper(8'd6);
       directed_both(h, 256, verdict_of(0, 0, 6, 0, 8'h0A), "non-first fragment ending at 256");
+
+      // AH at byte 8 of beats 1 to 3, non-first fragment at byte 40
+      for (int beat = 1; beat < 4; beat++) begin
+        h.clear(); h.padded_options(8'd60, 8'(8 * beat - 5)); h.ah(8'd6); h.fragment(13'd5, 1'b0); h.upper(8'd200);
+        directed_both(h, 64 * beat + 60, verdict_of(0, 0, 200, 0, 8'h1A), "non-first fragment after AH", 0, 1);
+      end
+
+      // HIP or Shim6 alone at each header position, mobility headers before it.
+      // Profile 1 alone keeps the random heads after these unchanged.
+      for (int kind = 139; kind <= 140; kind++) begin
+        for (int at = 40; at <= 240; at += 8) begin
+          h.clear();
+          while (h.position < at)
+            h.header(8'd135, 8'd0);
+          h.header(8'(kind), 8'd0);
+          h.upper(8'd6);
+          directed_both(h, at + 16, verdict_of(0, 0, 6, 8'(at + 8), (at > 40) ? 8'h60 : 8'h40), "HIP or Shim6 alone",
+                        0, 1);
+        end
+      end
 
       // First fragments
       h.clear(); h.fragment(13'd0, 1'b1); h.upper(8'd6);
@@ -1892,6 +1915,30 @@ package brambling_runs;
           h.upper(8'd6);
         end
         push_head(h, $urandom_range(128, (h.position + 8 > 65) ? h.position + 8 : 65), 5'($urandom));
+      end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Scan clock run
+    // -------------------------------------------------------------------------
+
+    // Random heads with writes, reads, gaps and one reset, all on scan_clk
+    function void test_scan_clock();
+      head_builder h;
+      int          length;
+      h = new();
+      for (int i = 0; i < 200; i++) begin
+        random_chain(h, 1'($urandom));
+        length = choose_length(h);
+        push_head(h, length, 5'($urandom), 1'b0, $urandom_range(9) == 0, ($urandom_range(4) == 0) ? 3 : 0);
+        case ($urandom_range(11))
+          0: push_write(8'($urandom_range(5)), 8'($urandom), rewrite_entry());
+          1: push_read(8'($urandom_range(7)), 8'($urandom));
+          2: push_idle($urandom_range(4, 1), 1'b1);
+          default: ;
+        endcase
+        if (i == 100)
+          push_reset(3, 1'b1);
       end
     endfunction
 

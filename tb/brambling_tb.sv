@@ -69,16 +69,25 @@ module brambling_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  real period_ns = 0.84;
+  localparam real SCAN_PERIOD_NS = 4.0;
 
+  real  period_ns = 0.84;
+  logic scan_run = 1'b0;
+  wire  bench_clk = scan_run ? scan_clk : clk;
+
+  // clk stands still in the scan clock run
   initial begin
     period_ns = 0.84;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!scan_run)
+        clk = ~clk;
+    end
   end
 
   initial begin
-    forever #2.0 scan_clk = ~scan_clk;
+    forever #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
   end
 
   // The chains only shift with scan_en high, so random scan data must not reach the beat.
@@ -172,8 +181,7 @@ module brambling_tb;
   // Driver
   // ---------------------------------------------------------------------------
 
-  // Inputs change at the falling edge and are sampled at the next rising edge.
-  always @(negedge clk) begin
+  function automatic void drive_next();
     stimulus_t item;
     item = '0;
     item.rst_n = 1'b1;
@@ -188,6 +196,21 @@ module brambling_tb;
     in_profile = item.profile;
     in_handle  = item.handle;
     in_data    = item.data;
+  endfunction
+
+  // Inputs change at the falling edge and are sampled at the next rising edge.
+  always @(negedge clk)
+    drive_next();
+
+  // On scan_clk the inputs change a quarter period after the rising edge and
+  // head-out is sampled a quarter period before the next one. The two times
+  // lie in different halves of the period, so a block clocked on the falling
+  // edge shows every beat one sample early.
+  always @(posedge scan_clk) begin
+    if (scan_run) begin
+      #(SCAN_PERIOD_NS / 4.0);
+      drive_next();
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -286,7 +309,7 @@ module brambling_tb;
     endcase
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     edge_number = edge_number + 1;
 
     if (!rst_n) begin
@@ -331,7 +354,7 @@ module brambling_tb;
                      beat.verdict, beat.data);
   endfunction
 
-  always @(negedge clk) begin
+  function automatic void check_head_out();
     head_out_t seen;
     head_out_t want;
     head_out_t seen_rest;
@@ -384,6 +407,16 @@ module brambling_tb;
           end
         end
       end
+    end
+  endfunction
+
+  always @(negedge clk)
+    check_head_out();
+
+  always @(posedge scan_clk) begin
+    if (scan_run) begin
+      #(3.0 * SCAN_PERIOD_NS / 4.0);
+      check_head_out();
     end
   end
 
@@ -455,18 +488,24 @@ module brambling_tb;
     end
     errors = runs.errors;
 
+    // Both clocks are low here, so the select may change.
+    scan_run  = runs.scan_clock;
+    scan_mode = runs.scan_clock;
+
     watchdog_edges = runs.stimulus.size() + 50;
     $display("RUN %s seed %0d: %0d cycles of stimulus", test_name, seed, runs.stimulus.size());
+    if (scan_run)
+      $display("RUN %s: clk held low, block on scan_clk with a period of %0.3f ns", test_name, SCAN_PERIOD_NS);
     while (runs.stimulus.size() != 0)
-      @(posedge clk);
-    repeat (4) @(posedge clk);
+      @(posedge bench_clk);
+    repeat (4) @(posedge bench_clk);
     if (expected.num() != 0)
       fail($sformatf("%0d expected beats never came due", expected.num()));
     finish_run();
   end
 
   // Watchdog
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     if (watchdog_edges != 0 && edge_number > watchdog_edges) begin
       $display("BENCH FAIL: watchdog, the run did not end after %0d edges", edge_number);
       $finish;

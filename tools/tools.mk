@@ -29,6 +29,12 @@ synthesize = SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=constraints/brambling_fun
   SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN_PS=$(SYNTH_MARGIN_PS) FLOW_THREADS=$(FLOW_THREADS) \
   gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# $(call synthesize_patch,TOP,OUT,SOURCES,SDC): a small combinational module
+# of an ECO, mapped for the delay goal of SDC, as OUT
+synthesize_patch = gatesyn --top $(1) $(addprefix --lib ,$(FLOW_LIBS)) --threads $(FLOW_THREADS) \
+  $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --sdc $(4) --same-polarity -o $(2) $(3) > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+
 SYNTH_EFFORT ?= medium
 SYNTH_MARGIN_PS ?= 150
 

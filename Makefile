@@ -8,13 +8,14 @@ BUILD   := build
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all ci ci-steps bench mutants coverage function signoff clean
+.PHONY: all ci ci-steps bench mutants coverage function eco-function signoff clean
 
 all: bench
 
 # ---------------------------------------------------------------- flow
 include mk/flow.mk
 include mk/checks.mk
+include mk/eco.mk
 
 # ---------------------------------------------------------------- function
 bench:
@@ -29,11 +30,15 @@ coverage:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/function
 
+# The ECO revision's patched RTL, model and testbench
+eco-function: eco-source
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/eco_function
+
 # ---------------------------------------------------------------- CI
 # Every step runs even when an earlier one fails, so that one landing shows
 # every failure. The last line counts them.
-CI_STEPS := function flow-ci reset-xcheck reset-xcheck-test scan-shift scan-shift-test \
-            check-slvt check-slvt-test
+CI_STEPS := function eco-function flow-ci reset-xcheck reset-xcheck-test scan-shift scan-shift-test \
+            check-slvt check-slvt-test eco-count-test eco-clock-leaves-test
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -51,4 +56,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/handoff
+

@@ -465,9 +465,9 @@ Type bits  Destination                      Action   Reason
 Code 00 leaves the option permitted with no cause, as in the base
 revision. Codes 01 to 11 make the option a cause at its start byte *q*,
 exactly like an entry that reads drop or trap, so the new causes take the
-same place in the order of section 5.1: they are ordered by *q* among the
-other causes, an option overrun at the same position comes first, and no
-other cause can share the position. Reason 15 stays spare. Entries that
+place of reason 1 in the order of section 5.1 and are ordered by *q*
+among the other causes. No other cause can share the position. Reason 15
+stays spare. Entries that
 read permit, drop or trap act as in the base revision, whatever the type
 bits are.
 

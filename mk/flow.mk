@@ -339,18 +339,28 @@ final: $(FINAL_DIR)/brambling.gds
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run on the final layout, then the project's own checks
-# on its DEF. Every step runs, and the target fails if one of them failed.
-SIGNOFF_CONFIG ?= signoff/brambling.toml
-SIGNOFF_OUT    ?= build/signoff/full
+# The whole sign-off of each revision, base first, each followed by the
+# project's own checks of that revision. Every step runs, and the target
+# fails if one of them failed. SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+BASE_OWN_CHECKS := reset-xcheck scan-shift check-slvt
 
-signoff: final
-	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(JOBS) || failed=$$((failed + 1)); \
-	for check in reset-xcheck scan-shift check-slvt; do \
-	  $(MAKE) --no-print-directory $$check CHECK_DEF=$(FINAL_DIR)/brambling.def || failed=$$((failed + 1)); \
+signoff: final eco-layout eco-synth
+	@failed=0; steps=0; \
+	for level in brambling brambling_eco; do \
+	  steps=$$((steps + 1)); \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  if [ $$level = brambling ]; then \
+	    checks="$(BASE_OWN_CHECKS)"; extra="CHECK_DEF=$(FINAL_DIR)/brambling.def"; \
+	  else \
+	    checks="$(ECO_OWN_CHECKS)"; extra=""; \
+	  fi; \
+	  for check in $$checks; do \
+	    steps=$$((steps + 1)); \
+	    $(MAKE) --no-print-directory $$check $$extra || failed=$$((failed + 1)); \
+	  done; \
 	done; \
-	echo "signoff: $$failed of 4 steps failed"; \
+	echo "signoff: $$failed of $$steps steps failed"; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,114 @@
+# ===========================================================================
+# brambling_eco.toml   Sign-off configuration of the ECO revision
+# ===========================================================================
+
+include = "signoff/brambling_eco.limits.toml"
+design  = "build/eco/src/design.json"
+patience = 3
+
+# ---------------------------------------------------------------- layout
+[files]
+synth = "build/flow/brambling_eco/synth/brambling.v"
+def   = "build/flow/brambling_eco/final/brambling.def"
+gds   = "build/flow/brambling_eco/final/brambling.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/brambling_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/brambling_shift.sdc"]
+
+# ---------------------------------------------------------------- ports in func
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"                 # sampled by the reset register alone
+modes = ["func"]
+input_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"              # no data in func; head-in budget
+modes = ["func"]
+input_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"             # no data in func; head-out budget
+modes = ["func"]
+output_ns = [0.0, 0.380]
+load_ff = 4
+
+# ---------------------------------------------------------------- ports in shift
+[[timing.port]]
+name = "scan_clk"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"              # the tester, a quarter of the shift period
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 4
+
+[[timing.port]]
+name = "in_*"                  # held still by the tester while it shifts
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 4
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# ---------------------------------------------------------------- frozen base
+# The ECO changes the base revision's routed database in place. Only its
+# new flip-flops join the clock tree, as sinks of existing leaf buffers.
+[frozen]
+start  = "build/flow/brambling/final/brambling.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_policy_lookup.type_code10*", "u_policy_lookup.option_code*", "u_policy_lookup.multicast*",
+          "u_policy_lookup.option_multicast*"]
+reason = "the new flip-flops join existing clock leaves as sinks"
+
+# ---------------------------------------------------------------- ECO size
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value  = "cells_added + cells_moved"
+max    = 300

@@ -1,0 +1,12 @@
+VERSION 5.8 ;
+DESIGN eco_count_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 5 ;
+    - u_a INVx1_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;
+    - u_b NAND2xp5_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;
+    - u_c SDFHx1_ASAP7_75t_L + PLACED ( 3000 2160 ) FS ;
+    - u_d BUFx2_ASAP7_75t_R + PLACED ( 4000 2160 ) FS ;
+    - FILLER_0_1 FILLER_ASAP7_75t_R + PLACED ( 5000 1080 ) N ;
+END COMPONENTS
+END DESIGN

@@ -231,3 +231,132 @@ sections named in the fix. They are given in the following table.
      - A configuration packet gets a zero verdict and no cause
        (section 7.2).
      - ``test=config``.
+
+3 Findings after the plan review
+================================
+
+Reading the landed base revision after its first sign-off found the
+faults given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - medium
+     - The testbench never drove ``scan_mode`` high, so the clock mux's
+       select and its scan clock input were untested on the RTL. In the
+       second mutant draw (``--seed 2``) the scan clock input of the mux,
+       inverted, survived.
+     - The Brambling-EHP interface specification, section 10, gives the
+       behaviour with ``scan_mode`` high, ``scan_clk`` running and
+       ``scan_en`` low. ``test=scan_clock`` runs 200 random heads with
+       ``clk`` held low, inputs driven a quarter period after each rising
+       edge of ``scan_clk`` and head-out sampled three quarters after it,
+       so a block clocked on the falling edge, or by ``clk``, fails. The
+       second draw now catches that mutant (28 of 30). Its survivors 6
+       (an OR term of the selector's prefix count, which differs only for
+       option starts in both lane 44 and lane 45, which no legal head
+       has) and 22 (a stop class bit forced for a fragment after an AH,
+       where the stop is taken anyway) are equivalent at the ports.
+     - ``test=scan_clock``, ``test=chain``; mutant draws with the default
+       seed and ``--seed 2``.
+   * - B2
+     - low
+     - The plan still planned about 50,000 cells, against 67,452 for the
+       frozen RTL and 88,398 after layout.
+     - The Brambling-EHP implementation plan, sections 1, 2 and 4, gives
+       the planned size with the three causes found by run 001, and why
+       ``OPTS_PER_BEAT`` stays at 4.
+     - Run 001 and run 3d.
+   * - B3
+     - low
+     - The README's row on DRC, LVS and routing said that no marker was
+       judged, not what the decks found.
+     - The row gives the drc and lvs results of the run that it names, as
+       the sign-off prints them.
+     - The release run.
+   * - B4
+     - medium
+     - The sign-off of commit ``5057927`` from a clean checkout failed
+       ``record``, because ``runs/signoff.csv`` was committed later, and
+       could not compare the lock, because that checkout did not stand
+       where the locked limits are found.
+     - The figures of the README and ``runs/signoff.csv`` come from one
+       run from a clean checkout whose record and lock checks both
+       passed.
+     - The release run.
+
+4 ECO plan review
+=================
+
+The ECO plan (Brambling-EHP implementation plan, section 11) was reviewed
+against the specification, the ECO revision's specification and the
+frozen layout of run 3d, with the patched RTL and the netlist patch, before
+its database change was run. The faults found are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The first netlist patch replaced reason 1 on the D inputs of
+       ``held_reason`` and verdict bits 29 to 24 after comparing the base
+       D with 1, in series with the base merge. The patch alone added
+       203 ps of cells behind ``held_reason[0]``, whose sign-off slack in
+       run 3d was 122.9 ps, and it rebuilt the winning option in 597 ps of
+       cells mapped for area.
+     - The replace condition is taken from registers alone (the reset
+       register, the valid, first, last, configuration and limit bits of
+       rank 11, ``held``, and the winning option), so one gate follows each
+       base D. The patch is synthesized with delay goals that give the
+       base D nets one gate.
+     - ECO layout and sign-off timing of the ECO revision.
+   * - E2
+     - medium
+     - The new D inputs of the option action registers passed three
+       gates after the base D (140.5 ps), against sign-off slacks of 161
+       to 186 ps in run 3d, and the two bits of copies 2 and 3 lie up to
+       71 um apart.
+     - The patch is written as ``d[1] | (~d[0] & K1)`` and
+       ``d[0] | (~d[1] & K0)``, with K1 and K0 from registers, and each bit's
+       gates are placed at its register. Synthesis still maps it to three
+       levels after the base D, within the slack.
+     - ECO layout and sign-off timing of the ECO revision.
+   * - E3
+     - high
+     - The sign-off configuration froze the M1 layer, which the ECO's
+       rerouted nets and new cell pins use (the D net of
+       ``held_reason[0]`` has one of its five segments on M1).
+     - The frozen layers are M8, M9, V7 and V8, which hold the supply
+       mesh alone.
+     - The ``frozen`` check of the ECO revision.
+   * - E4
+     - low
+     - The plan placed every option action register in the table
+       channels. Only copies 0 and 1 sit in the west channel. Copies 2
+       and 3 sit between the routing table and table 2, and in the spine.
+       It also named one leaf for ``type_code10`` where the rule picks the
+       nearest, and gave 43 sinks as the spine's largest leaf (40).
+     - The plan gives the places from the frozen layout and the rule by
+       which a new flop picks its leaf.
+     - ``make eco-room``, the ECO stage's clock report.
+   * - E5
+     - low
+     - Four cells of the patch only buffered reason bits 5 and 4, which
+       reasons 11 to 14 leave at 0.
+     - Bits 5 and 4 of ``held_reason`` and the verdict keep their base D
+       nets.
+     - The ECO cell count and the equivalence check.

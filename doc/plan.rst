@@ -18,14 +18,17 @@ the routing type up in policy tables held per profile. Every beat leaves
 14 cycles after it entered, and the last beat of a head carries a 32-bit
 verdict.
 
-The block is one flat partition in ASAP7 of about 50,000 cells and 14 SRAM
-macros, clocked at 1.19 GHz. What is seen at its ports is given in the
+The block is one flat partition in ASAP7 of about 67,000 cells at
+synthesis (67,452 for the frozen RTL, about 88,000 after layout) and 14
+SRAM macros, clocked at 1.19 GHz. The specification asked for about
+50,000 cells, and section 4 gives the causes of the difference. What is seen at its ports is given in the
 Brambling-EHP interface specification, which this plan does not restate.
 Where the two differ, the interface specification applies.
 
 The number of options looked up per beat (``OPTS_PER_BEAT``) sets the size
-of the block more than anything else. It is 4 and may be lowered to 3. The
-number of option policy table copies and the option limit follow it.
+of the block more than anything else. It is 4, and the specification
+accepts 3. The number of option policy table copies and the option limit
+follow it.
 
 The following names are used by the sign-off limits and are fixed.
 
@@ -65,7 +68,9 @@ Macro power for IR drop    3 mW per 256x64 table, 2.5 mW per two-port macro
 Latency                    at most 14 cycles from the last head beat on
                            head-in to the verdict on head-out
 Throughput                 595 Mpps and 609 Gb/s
-Cells                      about 50,000 planned, at most 100,000
+Cells                      about 50,000 in the specification; planned
+                           about 67,000 at synthesis (67,452 for the
+                           frozen RTL) and about 88,000 after layout
 ECO                        at most 300 cells added or moved, with macros,
                            power grid and clock tree frozen
 =========================  ================================================
@@ -180,10 +185,25 @@ Wrappers             ``sram_256x64``, ``sram_64x64_2p``,                        
                      ``clock_gate``, ``clock_mux``
 ===================  ======================================  =====  ==============  =================  ======
 
-The plan's sum was about 48,100 cells, and synthesis gives 67,466, because
-the option network, the chain decoder and the beat pipeline are larger than
-estimated (the record of run 001 says why). Repair buffers, scan and
-the clock tree come on top of it.
+The plan's sum was about 48,100 cells, and synthesis gives 67,466. The
+first synthesis (run 001) found three causes, none of which the estimate
+held:
+
+* the chain decoder keeps the pointer-doubling state of every entry slot
+  over two ranks (11,087 cells in run 001, against 3,000 estimated);
+* the option network carries the walk tables of every slot to rank 6
+  (25,710 cells, against 18,000);
+* the scan flip-flop of the kit has only an inverted output, so every beat
+  pipeline flop needs an inverter (7,485 cells, against 4,300).
+
+The planned size is therefore about 67,000 cells at synthesis, 67,452 for
+the frozen RTL of commit ``cdb67d8``, and about 88,000 after layout, where
+repair buffers, scan and the clock tree are added (88,398 in run 3d).
+``OPTS_PER_BEAT`` stays at 4. At 3, synthesis counts 63,784 cells against
+65,491 (run 001), because one option table copy and its capture go, which
+is 2.6% of the cells and still far from 50,000, while every beat with four
+options would then end in the option limit. Nothing was added to reach a
+size, and nothing was removed to meet one.
 
 5 Memories
 ==========
@@ -658,17 +678,154 @@ The RTL is frozen at commit ``cdb67d8``, the last commit that changed
 layout uses. From the freeze on, coverage runs in CI, and a change to the
 RTL needs a reason from a report, a review or a failing test.
 
-11 ECO readiness
-================
+11 ECO revision
+===============
 
-The ECO gives an option whose policy entry reads default the action coded
-in the top two bits of its type, with the reason codes kept for it in the
-Brambling-EHP interface specification, section 5.1. It needs the option
-type bits at ranks 10 and 11 (about 16 flip-flops), a multicast flag per
-head carried beside the profile, and about 60 gates, which is about 100
-cells with repair against the limit of 300. Room for them is kept in the
-table channels and along the profile pipeline in the spine, and their
-flops join existing clock leaves and scan chains. In the final layout of
-run 3d, ``make eco-room`` finds 55.6%, 81.0% and 76.8% of the west,
-centre and east channels free, and 59.4% of the spine, with clock leaves
-of at most 43 sinks there.
+11.1 Change
+-----------
+
+The ECO revision ``brambling_eco`` gives an option whose policy entry
+reads default the action coded in the top two bits of its type, with
+reasons 11 to 14 and the multicast rule of the Brambling-EHP interface
+specification, section 11. It is built on the base revision's routed
+database. Macros, power grid and clock tree stay as they are, at most 300
+cells are added or moved, and the new flip-flops join existing clock
+leaves and scan chains.
+
+Before the ECO, ``make eco-room`` found 55.6%, 81.0% and 76.8% of the west,
+centre and east table channels free in the final layout of run 3d, and
+59.4% of the spine, with clock leaves of at most 43 sinks in the west
+channel and 40 in the spine.
+
+11.2 Registers and logic
+------------------------
+
+The change is made where the option tables' read data is captured. A
+default entry turns into an action at rank 11, so the option action
+registers already hold the effective action and the base merge at rank
+12 picks the first cause unchanged. Only the reason of a winning option
+needs new logic at rank 12. The new registers are given in the following
+table.
+
+===========================  ====  =====  ===============================  ==========================
+Register                     Bits  Rank   Clock                            Placed at
+===========================  ====  =====  ===============================  ==========================
+``multicast9``               1     9      rank 9 gate of the lookup        ``upper_type_wait``
+                                          (``side[8].valid``)
+``type_code10``              8     10     ``clk``                          the option action
+                                                                           register of its bit
+``multicast10``              1     10     ``clk``                          ``option_read[0]``
+``option_code``              8     11     rank 11 gate of the lookup       the option action
+                                                                           register of its bit
+``option_multicast``         1     11     rank 11 gate of the lookup       ``option_action[0]``
+===========================  ====  =====  ===============================  ==========================
+
+``multicast9`` loads byte 24 of a head's first beat from the rank 8 beat
+register of slot 3 (lane 24) and holds it for the rest of the head.
+``type_code10`` holds bits 7 and 6 of each selected option type.
+``option_code`` holds them again for an option whose entry reads default,
+and zero otherwise. In the frozen layout the option action registers of
+copies 0 and 1 sit in the west table channel (x 65 to 67 um), those of
+copies 2 and 3 at x 132 to 155 um, between the routing table and table 2
+and in the spine, and the merge registers near the north edge (y 109 to
+122 um).
+
+The logic is written as one module, ``eco/option_code_patch.sv``, whose
+ports are the nets of base registers, read from their inverted outputs,
+and the D pins that it drives. Synthesis maps it with the delay goals of
+``eco/option_code_patch.sdc`` to 104 cells. It holds three groups:
+
+* rank 9 and 10: the byte compare, the hold of ``multicast9`` and the
+  inverters into the new flops;
+* rank 11: a new D input for each of the eight option action registers,
+  ``d[1] | (~d[0] & K1)`` and ``d[0] | (~d[1] & K0)``, where K1 and K0
+  come from ``option_read``, ``type_code10`` and ``multicast10``, so that
+  the base D, which is zero only for a default entry or no lookup, passes
+  few gates;
+* rank 12: the first looked-up option that wins the beat, found from the
+  option action and order registers as the base merge finds it, and its
+  reason. Where that option wins a beat that is valid, not reset and not
+  held (and, for the verdict, the last beat of a head of 40 bytes or more
+  that is no configuration packet), the base D inputs of ``held_reason``
+  and verdict bits 27 to 24 are exactly 1, and one gate replaces them by
+  the option's reason. Bits 5 and 4 of both keep their base nets.
+
+Every changed D input is a function of register outputs alone, for every
+state of the registers, so the ECO netlist can be proved equal to the
+patched RTL register by register.
+
+11.3 Database change
+--------------------
+
+The ECO stage (``flow/eco_change.tcl``, ``make eco-layout``) is one script
+on the base revision's final database. It makes the following changes.
+
+1. The 19 flip-flops are added as ``SDFHx1_ASAP7_75t_L``, the master of
+   every base flop, under the register names that synthesis gives the
+   patched RTL, and the patch cells under names that begin with ``eco_``.
+2. Each port of the patch module is connected to the net that it names.
+   The D pins of the eight option action registers, of ``held_reason``
+   bits 3 to 0 and of verdict bits 27 to 24 are taken off their nets and
+   driven by the patch.
+3. Each new flop is placed at its register of the table above, and each
+   patch cell at the mean place of what it connects to.
+4. Each new flop's clock pin joins the leaf net, of the clock root of its
+   reference register (the ``clk`` mux output, or the lookup's rank 9 or
+   rank 11 gate), whose driver is nearest. Each new flop is stitched into
+   a chain that is shortest at that moment, in front of a base flop on the
+   same leaf where there is one, else the nearest, so that chain lengths
+   stay within one flop of each other. Its scan enable joins that flop's.
+5. Filler is taken out around the new cells only, and they are legalized
+   with every base cell locked, so that no base cell moves.
+6. Base cells, and base nets whose pins the ECO left alone, are marked
+   untouchable. The new nets, which run up to the core's height from the
+   channels to the merge, are buffered and sized on placement estimates.
+7. Global routing is updated incrementally, the wires of every net whose
+   pins changed are removed, and the router routes those nets alone.
+8. Setup at SS and hold at FF are read on extracted parasitics. Where a
+   path misses the margin (10 ps setup, 5 ps hold), the repair runs again
+   on the new cells and nets, and steps 5 and 7 are repeated. Filler is
+   put back in the gaps.
+
+The ECO's final steps (fill report, netlist, GDS) are the base flow's own,
+run in a flow variant of its own.
+
+11.4 Cell budget
+----------------
+
+The cell budget is given in the following table.
+
+============================  ======
+Item                          Cells
+============================  ======
+New flip-flops                19
+Patch logic (synthesis)       104
+Repair buffers, estimated     up to 40
+Base cells moved              0
+Total, at most                163
+Limit                         300
+============================  ======
+
+``scripts/eco_count.tcl`` compares the base and the ECO database and counts
+the cells added, removed, resized and moved, leaving filler and decap
+cells out. It fails above 300 cells added or moved, and
+``make eco-count-test`` shows it failing on a database with cells moved on
+purpose. Sign-off counts the same with its ``[frozen]`` table.
+
+11.5 Scan and clock
+-------------------
+
+The base chains hold 953 or 954 flops. With 19 more, five chains hold 955
+and eleven 954. The scan shift simulation of the ECO netlist flushes all
+16 chains, and a check of the ECO layout shows that every new flop's clock
+pin is on a leaf net that existed in the base database.
+
+11.6 Verification
+-----------------
+
+The patched testbench adds runs for every code of the top two bits, with
+and without a multicast destination, and with options of several profiles
+in one beat. The base testbench keeps passing on the base RTL. The ECO
+netlist is proved equal to the patched RTL by the equivalence check, and
+the ECO has its own sign-off configuration, ``signoff/brambling_eco.toml``,
+with the same limits and a ``[frozen]`` table on the base database.

@@ -58,3 +58,4 @@ ci:
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/handoff
 
+include mk/handoff.mk

@@ -1,0 +1,271 @@
+.. ===========================================================================
+.. integration.rst   Brambling-EHP notes for chip integration
+.. ===========================================================================
+
+===============================
+Brambling-EHP integration notes
+===============================
+
+Brambling-EHP is the IPv6 extension-header parser of one 400GbE ingress
+port, and the chip holds 16 of them. Each is one flat ASAP7 hard block of
+67,452 synthesized cells (88,398 after layout) and 14 SRAM macros, clocked
+by ``clk`` at 0.840 ns (1.19 GHz). Its ports and behaviour are given in the
+Brambling-EHP interface specification, and its floorplan, clocks and grid
+in the Brambling-EHP implementation plan. Every figure names its run. Run
+3d is the sign-off of the base revision at commit ``5057927``, and run 004
+wrote the hand-off views from its layout (``make handoff``: GDS, LEF,
+netlist, SDC, and Liberty and SPEF at SS, TT and FF).
+
+1 Outline and pins
+==================
+
+The outline and the pin edges are given in the following table (run 3d,
+and the abstract and ``doc/pin_order`` of run 004).
+
+=======================  ====================================================
+Item                     Value
+=======================  ====================================================
+Die                      259.74 x 129.87 um (33,732 um2), a LEF of class BLOCK
+Core                     257.58 x 127.71 um, 1.08 um inside the die
+North edge, 1,120 pins   head-in and head-out on M5, pin centres at
+                         y = 129.828 um and x = 3.228 to 256.812 um
+South edge, 37 pins      ``scan_in``, ``scan_mode``, ``rst_n``, ``clk``,
+                         ``scan_clk``, ``scan_en``, ``scan_out`` on M5, at
+                         y = 0.042 um and x = 126.636 to 133.116 um
+=======================  ====================================================
+
+The north pins follow the byte lanes from west to east. Lanes 0 to 31 come
+first, then the head-in sideband, the head-out sideband and the verdict
+over the spine (x = 121.548 to 138.732 um), then lanes 32 to 63. Within a
+lane the ``in_data`` and ``out_data`` bits are interleaved bit by bit. The
+position, layer and lane of every pin are listed in ``doc/pin_order``,
+which ``make pin-order`` writes from the final database and the abstract
+check compared pin by pin with the DEF (1,157 pins, run 004).
+
+Signals inside the block use M1 to M7, and the abstract blocks these layers
+with the block's own shapes (19,525 of them). It has no blockage on M8 or
+M9, which carry only the supply pins (section 6). The specification gives
+M8 and M9 to power, and the top must route no signal over the block on any
+layer, although the abstract leaves the space between the straps open.
+
+2 Clocks
+========
+
+``clk`` runs at 0.840 ns (1.19 GHz) in the ``func`` mode and ``scan_clk``
+at 4.000 ns (250 MHz) in the ``shift`` mode. The two are asynchronous and
+meet in one clock mux at the south pins, selected by ``scan_mode``, and no
+register crosses between them. In the views of run 004 the ``clk`` pin
+presents 1.70, 1.79 and 1.93 fF at SS, TT and FF.
+
+The insertion delay from the ``clk`` pin is given in the following table.
+It was measured for these notes on the base's final database (whose DEF
+equals run 3d's), in one timing session per corner with only that corner's
+libraries, the functional constraints, a propagated clock and the SPEF of
+run 004, midway between early and late arrival. The figures equal those of
+the flow's clock report of the final stage. The last column is the mean
+that sign-off reports with its check of 1,168 port registers (run 3d,
+check clocks). All values are in ps.
+
+======  ==============  =====  ==============  =====  ==============  =========
+Corner  All 15,250      Mean   1,136 port      Mean   22 macro        Sign-off
+        flip-flops             registers              clock pins      mean
+======  ==============  =====  ==============  =====  ==============  =========
+SS      302.5 to 329.5  315.3  311.1 to 327.6  316.7  300.3 to 320.8  317.6
+TT      221.7 to 243.9  231.5  228.0 to 241.8  234.0  221.5 to 237.7  233.3
+FF      175.9 to 195.7  183.9  180.9 to 193.6  186.9  176.9 to 190.5  185.7
+======  ==============  =====  ==============  =====  ==============  =========
+
+With the 5% derates the early and late arrivals at SS span 279.9 to
+354.3 ps. Sign-off found the port registers within 11.7 ps of its mean at
+SS (limit 42 ps) and a clock pin slew of at most 32.0 ps at TT (limit
+60 ps).
+
+The top must balance this delay. The block's budgets count from the mean
+arrival at its port registers, so the edge must reach the ``clk`` pin
+earlier than the neighbours' registers by about the insertion delay. The
+range of that advance is given in the following table, from the views'
+arcs of the 13 ports that run 004 compared with flat timing: the largest
+input hold arc and the smallest early clock to output, each with 10 ps of
+hold uncertainty. With minimum delays of 0 ps both ends are hold checks,
+and setup leaves more room.
+
+======  ==========================  ===========================  ==============
+Corner  Least advance (input hold)  Most advance (output hold)   Port reg. mean
+======  ==========================  ===========================  ==============
+SS      231.4 + 10 = 241.4 ps       393.6 - 10 = 383.6 ps        316.7 ps
+TT      182.3 + 10 = 192.3 ps       286.9 - 10 = 276.9 ps        234.0 ps
+FF      154.4 + 10 = 164.4 ps       225.3 - 10 = 215.3 ps        186.9 ps
+======  ==========================  ===========================  ==============
+
+Without an advance, ``out_data[511]`` at SS (482.9 ps from the clock pin)
+and the 380 ps output budget exceed the 815 ps that the period leaves after
+uncertainty. The other 1,144 ports were not compared in this way.
+
+3 Port budgets
+==============
+
+The budgets of the block's sign-off, which run 3d passed in both modes at
+SS, TT and FF, are given in the following table. They count from the port
+registers' mean clock arrival.
+
+================================  ===========================================
+Item                              Value
+================================  ===========================================
+Head-in input delay               340 ps maximum, 0 ps minimum
+Head-out output delay             380 ps maximum, 0 ps minimum
+``rst_n``, ``scan_in`` in func    340 ps maximum, 0 ps minimum
+``scan_out`` in func              380 ps maximum, 0 ps minimum
+Every port in shift               1,000 ps maximum, 0 ps minimum
+Clock uncertainty                 25 ps setup, 10 ps hold
+Derates                           5% on cells and wires, 10% on the macros
+Input driver, output load         ``BUFx2_ASAP7_75t_R``, 4 fF
+================================  ===========================================
+
+The 340 ps assume the L2 parser abutting head-in, and the 380 ps assume
+match-action one channel away from head-out. The neighbours' constraints
+(``constraints/brambling_neighbours.sdc``, ``brambling.sdc`` in the
+hand-off) stand alone. They hold both clocks as asynchronous, the same
+uncertainty, driver (kept off the clocks), load and budgets as numbers, and
+take the mode from the Tcl variable ``brambling_mode`` (``func`` by
+default, or ``shift``). Their budgets count from the edge at the ``clk``
+pin. The Liberty views hold the clock tree and the block's own derates
+inside their arcs, and the top must not derate the block's cell again. The
+views model the ``func`` mode only (run 004).
+
+4 Reset and configuration
+=========================
+
+``rst_n`` is active low and is sampled at every rising edge of ``clk`` by
+one reset register beside its pin. The reset is synchronous and needs
+``clk`` running while ``rst_n`` is low, and it clears the pipeline's
+control registers. From the edge after the one that first samples ``rst_n``
+low, every head-out port reads zero until the first beat accepted after the
+reset comes out 14 cycles later. A start beat in the first cycle after the
+edge that samples ``rst_n`` high is accepted. The four-state simulation of
+run 3d found no unknown or stray head-out bit in 69 cycles after reset.
+
+The reset does not clear the policy tables, the head buffer or the data
+registers. The tables are unknown after power-up, and the host must write
+all 768 entries (256 each of the option policy, upper-layer protocol and
+routing-type tables) before the first head, each with one configuration
+packet. A write to option table 0 to 3 fills all four copies, and a head in
+the next cycle already sees it. Every configuration packet leaves head-out
+14 cycles later with ``out_config`` high, and match-action must not take it
+for a packet. The host must not reset the block with a write in flight. The
+rules are those of the Brambling-EHP interface specification, sections 6.2,
+7 and 9.
+
+5 Scan
+======
+
+The test ports are set as given in the following table. ``scan_mode`` must
+change only while both ``clk`` and ``scan_clk`` are stopped low, because
+the clock mux is a plain AND-OR gate.
+
+=============  ===========  ============  ================================
+``scan_mode``  ``scan_en``  Clock         Use
+=============  ===========  ============  ================================
+0              0            ``clk``       ``func``, normal operation
+1              1            ``scan_clk``  ``shift``, 16 chains at 250 MHz
+1              0            ``scan_clk``  the function on ``scan_clk``
+0              1            ``clk``       not used
+=============  ===========  ============  ================================
+
+Every flip-flop is a scan flop (``SDFHx1_ASAP7_75t_L``), and every clock
+gate lets its flops shift when ``scan_en`` is 1. The chains are stitched in
+the layout, one to each strip of the die from west to east, and in the RTL
+``scan_out`` reads zero. The chains of the base are given in the following
+table, from the scan shift simulation of the final netlist at 4.0 ns, which
+passed (run 3d).
+
+==================  ======  =============
+Chains              Flops   At scan_out
+==================  ======  =============
+7 and 15            954     true
+0 to 6, 8 to 14     953     inverted
+==================  ======  =============
+
+The scan flop has only an inverted output, and each stage feeds the next
+from it, so every stage inverts. A bit that leaves a chain of *n* flops is
+inverted when *n* is odd, and the *k*-th flop from ``scan_in`` captures
+the bit shifted in, inverted when *k* is even. The tester's
+patterns and expected responses must allow for this. In the shift mode
+run 3d reads +2.61 ns of setup slack at SS and +5.4 ps of hold slack at FF.
+
+6 Supply and IR drop
+====================
+
+The supply pins are the block's ``VDD`` and ``VSS`` grid straps (run 004):
+24 of each net on M9, 0.48 um wide and running the core's height, and 38 on
+M8 (15 ``VDD`` and 23 ``VSS`` shapes in the abstract). The top's grid
+connects to the M9 straps. The static drop at the workload, against the
+specification's 3% on each rail, is given in the following table (run 3d,
+check ir, at 0.70 V).
+
+====  ============  ===========================  ==================  ==========
+Rail  Block's drop  Worst point                  Share of 3% used    Left over
+====  ============  ===========================  ==================  ==========
+VDD   1.46%         head buffer slot 0, 10.2 mV  49%                 1.54%
+VSS   2.01%         head buffer slot 1, 14.1 mV  67%                 0.99%
+====  ============  ===========================  ==================  ==========
+
+The drops of the chip's grid and of the block add. Where the chip keeps the
+3% limit for the whole path, the top's grid from the bumps to the block's
+M9 straps therefore has the remainder, 10.8 mV on ``VDD`` and 6.9 mV on
+``VSS`` at 0.70 V. The block's figure was taken with ideal supplies on the
+24 M9 pin shapes of each net, at the instance powers of the workload run at
+TT. Each macro draws its Liberty power plus the specification's figure, 3
+mW per 256x64 table and 2.5 mW per two-port macro, which gives 6.34 mW per
+table and 9.08 mW per head buffer macro (run 3d).
+
+7 Power
+=======
+
+The power of one block at the workload (``test=workload``: 595.24 Mpps
+and 609.52 Gb/s, ``func`` mode, TT, ``clk`` at 0.84 ns) is given in the
+following table (run 3d, check power, with the macros split by its
+instance powers). Sixteen blocks draw 2.81 W.
+
+===================================  =========
+Group                                Power
+===================================  =========
+Macros, their Liberty power          72.69 mW
+Macros, the specification's figures  38.00 mW
+Sequential cells                     33.37 mW
+Combinational cells                  18.66 mW
+Clock network                        12.91 mW
+Total                                175.63 mW
+===================================  =========
+
+The total holds internal, switching and leakage power (1.88 mW of
+leakage). The activity comes from a simulation without cell delays and
+leaves out glitch power. Scan shift was not simulated for power.
+
+8 Estimates
+===========
+
+Both macros (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical
+timing view only, derated by 10% either way at every corner. The following
+figures rest on that view and are estimates:
+
+* every timing path into or out of a table or the head buffer, at every
+  corner and in both modes, and the arrival at the 22 macro clock pins;
+* the macros' power (110.7 mW), and with it the power and IR drop above.
+
+The port arcs of run 004 start or end at port registers and pass no macro.
+
+9 ECO revision
+==============
+
+The ECO revision ``brambling_eco`` can take the place of the base with no
+change to the chip's floorplan. Its ports, pin positions, outline, supply
+pins and clock tree are those of the base. Its 19 new flip-flops hang on
+existing clock leaves, and they join the existing chains, so five chains
+hold 955 flops and eleven hold 954, with the same inversion rule. Its
+function differs in one rule: an option whose policy entry reads default
+takes the action coded in bits 7 and 6 of its type, with reasons 11 to 14
+(Brambling-EHP interface specification, section 11). The configuration
+sequence of section 4 is unchanged.
+
+Its layout figures come from the ECO revision's sign-off run, which the
+README names, and are given in the README's table of results.

@@ -40,6 +40,20 @@ HANDOFF_ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
 # A view arc may differ from flat timing by at most this many ps.
 HANDOFF_LIMIT_PS := 5
 
+# The sign-off run whose port slacks each revision's views must predict.
+# The run folder holds the layout, parasitics and timing of that run.
+SIGNOFF_RUN     ?= build/signoff/full
+SIGNOFF_RUN_ECO ?= build/signoff/brambling_eco
+handoff_signoff_brambling     := $(SIGNOFF_RUN)
+handoff_signoff_brambling_eco := $(SIGNOFF_RUN_ECO)
+
+# Differences from sign-off over HANDOFF_LIMIT_PS that have a known
+# cause, as CORNER/PORT/CHECK/BOUND_PS. Input hold: the views' extraction
+# differs from sign-off's, and the views' constraints keep the driving
+# cell off the clock port. in_valid setup: sign-off keeps one path
+# per endpoint, and at in_valid's worst endpoint it keeps in_start's path.
+HANDOFF_SIGNOFF_EXPLAINED := */in_*/hold/10 */in_valid/setup/25
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
@@ -139,7 +153,44 @@ handoff-liberty-check-$(1): $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/
 	  $(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt); \
 	  status=$$$$?; cat $(HANDOFF_DIR)/$(1)/check/liberty_flat.txt; exit $$$$status
 
-.PHONY: handoff-lef-check-$(1) handoff-liberty-check-$(1)
+# ---------------------------------------------------------------------------
+# Views against sign-off
+# ---------------------------------------------------------------------------
+
+# Sign-off's reference register of each corner, from its table of slacks
+.PRECIOUS: $(HANDOFF_DIR)/$(1)/signoff/reference_%.txt
+$(HANDOFF_DIR)/$(1)/signoff/reference_%.txt: $$(handoff_signoff_$(1))/timing/func/%/sta.tsv
+	@mkdir -p $$(@D)
+	awk -F'\t' '$$$$1 == "reference" && $$$$2 == "clk" { print $$$$3 }' $$< > $$@
+	@test $$$$(wc -l < $$@) -eq 1 || { echo "handoff: no single clk reference in $$<"; rm -f $$@; exit 1; }
+
+# Flat timing with the reference register's clock arrival, once with the
+# views' SPEF and once with sign-off's
+$(HANDOFF_DIR)/$(1)/signoff/own_%.txt: $(HANDOFF_DIR)/$(1)/signoff/reference_%.txt $(HANDOFF_DIR)/$(1)/brambling_%.spef \
+  $(HANDOFF_DIR)/$(1)/work/model_func.sdc $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_timing.tcl
+	PORT_SIDE=flat PORT_LIBS="$$(call corner_libs,$$*)" PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb \
+	  PORT_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc PORT_SPEF=$(HANDOFF_DIR)/$(1)/brambling_$$*.spef \
+	  PORT_REFERENCE="$$$$(cat $$<)" PORT_OUT=$$@ \
+	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $$(@D)/own_$$*.log 2>&1 || { tail -5 $$(@D)/own_$$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/signoff/flat_%.txt: $(HANDOFF_DIR)/$(1)/signoff/reference_%.txt $$(handoff_signoff_$(1))/parasitics/%.spef \
+  $(HANDOFF_DIR)/$(1)/work/model_func.sdc $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_timing.tcl
+	PORT_SIDE=flat PORT_LIBS="$$(call corner_libs,$$*)" PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb \
+	  PORT_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc PORT_SPEF=$$(handoff_signoff_$(1))/parasitics/$$*.spef \
+	  PORT_REFERENCE="$$$$(cat $$<)" PORT_OUT=$$@ \
+	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
+
+handoff-signoff-compare-$(1): $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt \
+  $(HANDOFF_DIR)/$(1)/signoff/own_$$(corner).txt $(HANDOFF_DIR)/$(1)/signoff/flat_$$(corner).txt) $(HANDOFF_DIR)/$(1)/brambling.sdc
+	@command -v tclsh > /dev/null || { echo "FAIL  signoff_ports  tclsh not found"; exit 1; }
+	@tclsh scripts/handoff_signoff_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_DIR)/$(1)/signoff/ports.txt \
+	  $(HANDOFF_DIR)/$(1)/brambling.sdc "$(HANDOFF_SIGNOFF_EXPLAINED)" \
+	  $$(foreach corner,$(HANDOFF_CORNERS),$$(corner) $(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt \
+	  $(HANDOFF_DIR)/$(1)/signoff/own_$$(corner).txt $(HANDOFF_DIR)/$(1)/signoff/flat_$$(corner).txt \
+	  $$(handoff_signoff_$(1))/timing/func/$$(corner)/sta.tsv); \
+	  status=$$$$?; cat $(HANDOFF_DIR)/$(1)/signoff/ports.txt 2>/dev/null; exit $$$$status
+
+.PHONY: handoff-lef-check-$(1) handoff-liberty-check-$(1) handoff-signoff-compare-$(1)
 endef
 
 $(foreach revision,$(HANDOFF_KNOWN),$(eval $(call handoff_rules,$(revision))))
@@ -198,6 +249,40 @@ handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revis
   handoff-lef-check-test handoff-liberty-check-test
 .PHONY: handoff-lef-check-test handoff-liberty-check-test handoff-check
 .NOTPARALLEL: handoff-check
+
+# The comparison with sign-off is kept out of handoff-check, because it
+# needs a whole sign-off run of each revision.
+handoff-signoff-compare: $(foreach revision,$(HANDOFF_REVISIONS),handoff-signoff-compare-$(revision))
+.PHONY: handoff-signoff-compare
+
+# Two bad inputs: the slow view and references compared with the fast
+# sign-off, and a sign-off table that lost in_data[0] and holds a setup
+# slack of 400 ps on out_data[0].
+BAD_SIGNOFF_SLACKS := tests/cases/handoff/bad_signoff_slacks.sed
+HANDOFF_BASE_SIGNOFF := $(HANDOFF_BASE)/signoff
+
+handoff-signoff-compare-test: $(foreach corner,SS FF,$(HANDOFF_BASE)/check/view_$(corner).txt \
+  $(HANDOFF_BASE_SIGNOFF)/own_$(corner).txt $(HANDOFF_BASE_SIGNOFF)/flat_$(corner).txt) $(HANDOFF_BASE)/brambling.sdc
+	@mkdir -p $(HANDOFF_BAD)
+	@tclsh scripts/handoff_signoff_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_BAD)/signoff_slow_as_FF.txt $(HANDOFF_BASE)/brambling.sdc \
+	  "$(HANDOFF_SIGNOFF_EXPLAINED)" FF $(HANDOFF_BASE)/check/view_SS.txt $(HANDOFF_BASE_SIGNOFF)/own_SS.txt \
+	  $(HANDOFF_BASE_SIGNOFF)/flat_SS.txt $(SIGNOFF_RUN)/timing/func/FF/sta.tsv > $(HANDOFF_BAD)/signoff_slow_as_FF.log; \
+	  test $$? -eq 1 && grep -q '^FAIL  signoff_ports' $(HANDOFF_BAD)/signoff_slow_as_FF.log \
+	  || { cat $(HANDOFF_BAD)/signoff_slow_as_FF.log; echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: the slow view passed against fast sign-off"; exit 1; }
+	@tail -1 $(HANDOFF_BAD)/signoff_slow_as_FF.log
+	sed -f $(BAD_SIGNOFF_SLACKS) $(SIGNOFF_RUN)/timing/func/SS/sta.tsv > $(HANDOFF_BAD)/sta_SS.tsv
+	@! cmp -s $(SIGNOFF_RUN)/timing/func/SS/sta.tsv $(HANDOFF_BAD)/sta_SS.tsv \
+	  || { echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: $(BAD_SIGNOFF_SLACKS) changed nothing"; exit 1; }
+	@tclsh scripts/handoff_signoff_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_BAD)/signoff_lost_port.txt $(HANDOFF_BASE)/brambling.sdc \
+	  "$(HANDOFF_SIGNOFF_EXPLAINED)" SS $(HANDOFF_BASE)/check/view_SS.txt $(HANDOFF_BASE_SIGNOFF)/own_SS.txt \
+	  $(HANDOFF_BASE_SIGNOFF)/flat_SS.txt $(HANDOFF_BAD)/sta_SS.tsv > $(HANDOFF_BAD)/signoff_lost_port.log; \
+	  test $$? -eq 1 && grep -q '^  SS in_data\[0\] setup: not timed' $(HANDOFF_BAD)/signoff_lost_port.log \
+	  && grep -q '^  SS in_data\[0\] hold: not timed' $(HANDOFF_BAD)/signoff_lost_port.log \
+	  && grep -q '^  SS out_data\[0\] setup: view' $(HANDOFF_BAD)/signoff_lost_port.log \
+	  || { cat $(HANDOFF_BAD)/signoff_lost_port.log; echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: the damaged sign-off table passed"; exit 1; }
+	@tail -1 $(HANDOFF_BAD)/signoff_lost_port.log
+	@echo "HANDOFF-SIGNOFF-COMPARE-TEST PASS: the check refused the slow view as the fast one, a lost port and a moved slack"
+.PHONY: handoff-signoff-compare-test
 
 # ---------------------------------------------------------------------------
 # Pin order

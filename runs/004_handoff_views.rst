@@ -24,6 +24,8 @@ Target                                 Builds                                   
                                        flat timing, and the tests of both checks
 ``make pin-order``                     ``doc/pin_order`` from the base, and the ECO's table    1 s
                                        compared with it once its database exists
+``make handoff-signoff-compare``       views' port slack against the sign-off run's, and the   25 s
+                                       test of that check (``-test``)
 =====================================  ======================================================  ========
 
 ``HANDOFF_REVISIONS=brambling`` limits ``handoff`` and ``handoff-check``
@@ -54,7 +56,8 @@ The three SPEF files named for SS, TT and FF are therefore one and the
 same nominal extraction of the routed wires, and no maximum or minimum RC
 corner exists. The extraction gives the vias no resistance, because the
 technology LEF has none, while sign-off's own extraction sets one for each
-cut layer. The views' SPEF was not compared with sign-off's.
+cut layer. The views' SPEF is compared with sign-off's through timing in
+section 5.
 
 Each Liberty model is written in a session of its own with only that
 corner's libraries, the SPEF, and the functional constraints with the
@@ -173,7 +176,178 @@ Its test moves ``in_data[0]`` by two tracks, takes a VDD strap off M9 and
 adds an M8 blockage, and the check failed signal_pins, supply_pins,
 blockages and pin_order on it.
 
-5 Not checked
+5 Liberty against sign-off
+==========================
+
+The views were compared with the last whole sign-off run of the base
+(``build/signoff/full``), whose layout is the one the views were written
+from. Sign-off counts the port budgets from the clock at one reference
+register's clock pin, the register nearest the mean arrival of its
+corner. A top that reads the view sees the clock at the block's clk port,
+so the reference register's clock arrival is added to the budgets. The
+late arrival is added for setup and the early one for hold, on inputs and
+outputs alike, as sign-off does. The arrivals are timed
+flat with the views' constraints, so that they and the view leave the
+driving cell off the clock port alike. They are given in the following
+table in ps.
+
+======  =================================================================  ========  ========
+Corner  Reference register clock pin                                       Late      Early
+======  =================================================================  ========  ========
+SS      ``u_option_network.exit_position[326]$_DFF_P_/CLK``                329.1     283.5
+TT      ``u_beat_pipeline.g_rank[7].g_slot[7].slot_data[53]$_DFF_P_/CLK``  241.7     208.9
+FF      ``u_option_selector.overrun_position_rank8[7]$_DFF_P_/CLK``        192.8     167.2
+======  =================================================================  ========  ========
+
+The view's slack then follows from the arcs of section 3, the budgets of
+the neighbours' constraints (340 ps in, 380 ps out, 25 ps setup and 10 ps
+hold uncertainty) and these arrivals. Sign-off's slack is the worst
+slack in its table of slacks (``timing/func/CORNER/sta.tsv``) among the
+endpoints whose path starts at the input, or the output's own. That
+table holds both setup and hold slack. A third column times the same
+paths flat with sign-off's SPEF in place of the views' extraction, so
+that the view less flat is the part of the difference that the
+extraction makes. The results are given in the following table in ps,
+where Diff is the view less sign-off.
+
+======  ================  ======  ========  ========  ========  ======
+Corner  Port              Check   View      Flat      Sign-off  Diff
+======  ================  ======  ========  ========  ========  ======
+SS      in_data[0]        setup      261.1     265.4     261.3    -0.1
+SS      in_data[0]        hold        72.3      67.1      62.9    +9.4
+SS      in_data[255]      setup      270.9     272.1     267.9    +2.9
+SS      in_data[255]      hold        61.5      59.6      55.4    +6.1
+SS      in_data[256]      setup      265.2     266.9     262.7    +2.5
+SS      in_data[256]      hold        65.5      63.3      59.0    +6.5
+SS      in_data[511]      setup      268.0     268.7     264.5    +3.4
+SS      in_data[511]      hold        62.0      60.8      56.5    +5.5
+SS      in_valid          setup      119.8     121.3     142.5   -22.6
+SS      in_valid          hold        52.1      48.8      44.6    +7.5
+SS      in_start          setup      108.1     109.8     105.6    +2.5
+SS      in_start          hold        54.7      50.6      58.0    -3.3
+SS      out_data[0]       setup      304.5     301.8     301.8    +2.7
+SS      out_data[0]       hold       103.7     106.6     106.7    -3.0
+SS      out_data[255]     setup      302.7     302.0     302.0    +0.6
+SS      out_data[255]     hold       104.5     105.5     105.5    -1.0
+SS      out_data[256]     setup      297.7     297.3     297.4    +0.3
+SS      out_data[256]     hold       107.9     108.7     108.7    -0.7
+SS      out_data[511]     setup      281.2     280.8     280.8    +0.5
+SS      out_data[511]     hold       123.8     124.6     124.6    -0.8
+SS      out_valid         setup      297.3     298.9     298.9    -1.5
+SS      out_valid         hold       106.1     105.3     105.3    +0.8
+SS      out_verdict[0]    setup      300.7     303.3     303.3    -2.6
+SS      out_verdict[0]    hold       103.0     101.4     101.4    +1.6
+SS      out_verdict[31]   setup      305.1     306.4     306.4    -1.3
+SS      out_verdict[31]   hold       100.2      99.4      99.4    +0.8
+TT      in_data[0]        setup      335.6     338.1     335.7    -0.2
+TT      in_data[0]        hold        36.7      33.6      31.2    +5.5
+TT      in_data[255]      setup      340.8     341.2     338.8    +2.0
+TT      in_data[255]      hold        32.0      31.2      28.8    +3.2
+TT      in_data[256]      setup      336.5     337.2     334.8    +1.7
+TT      in_data[256]      hold        35.4      34.7      32.4    +3.0
+TT      in_data[511]      setup      340.1     340.2     337.8    +2.2
+TT      in_data[511]      hold        31.4      31.3      28.9    +2.5
+TT      in_valid          setup      235.5     236.0     241.2    -5.7
+TT      in_valid          hold        27.6      26.0      23.6    +4.0
+TT      in_start          setup      228.5     229.4     227.0    +1.5
+TT      in_start          hold        26.6      24.2      28.2    -1.7
+TT      out_data[0]       setup      343.7     342.1     342.1    +1.6
+TT      out_data[0]       hold        70.7      72.5      72.4    -1.8
+TT      out_data[255]     setup      343.3     343.1     343.1    +0.1
+TT      out_data[255]     hold        70.8      71.0      70.9    -0.1
+TT      out_data[256]     setup      340.0     340.2     340.2    -0.2
+TT      out_data[256]     hold        72.3      72.4      72.4    -0.1
+TT      out_data[511]     setup      326.7     326.7     326.7    -0.1
+TT      out_data[511]     hold        84.2      84.5      84.5    -0.3
+TT      out_valid         setup      339.2     340.6     340.6    -1.4
+TT      out_valid         hold        72.5      71.5      71.5    +1.0
+TT      out_verdict[0]    setup      342.0     343.9     343.9    -1.9
+TT      out_verdict[0]    hold        70.0      68.5      68.5    +1.4
+TT      out_verdict[31]   setup      344.6     345.8     345.8    -1.2
+TT      out_verdict[31]   hold        68.0      67.1      67.1    +0.9
+FF      in_data[0]        setup      372.6     374.7     373.2    -0.6
+FF      in_data[0]        hold        19.2      16.6      15.1    +4.1
+FF      in_data[255]      setup      376.3     376.8     375.3    +1.0
+FF      in_data[255]      hold        16.0      15.2      13.6    +2.3
+FF      in_data[256]      setup      371.8     372.4     370.9    +0.9
+FF      in_data[256]      hold        20.2      19.3      17.8    +2.4
+FF      in_data[511]      setup      375.9     376.2     374.7    +1.2
+FF      in_data[511]      hold        15.5      14.9      13.4    +2.1
+FF      in_valid          setup      297.0     297.6     300.6    -3.6
+FF      in_valid          hold        14.4      13.1      11.6    +2.9
+FF      in_start          setup      294.0     294.7     293.2    +0.8
+FF      in_start          hold        12.8      11.0      13.5    -0.6
+FF      out_data[0]       setup      366.4     364.9     364.9    +1.5
+FF      out_data[0]       hold        50.3      51.9      51.9    -1.6
+FF      out_data[255]     setup      366.6     366.5     366.4    +0.2
+FF      out_data[255]     hold        49.9      50.3      50.3    -0.4
+FF      out_data[256]     setup      364.7     364.6     364.6    +0.1
+FF      out_data[256]     hold        50.9      51.2      51.2    -0.2
+FF      out_data[511]     setup      354.4     354.2     354.2    +0.2
+FF      out_data[511]     hold        60.4      60.8      60.9    -0.4
+FF      out_valid         setup      363.6     364.3     364.3    -0.8
+FF      out_valid         hold        51.8      51.2      51.2    +0.6
+FF      out_verdict[0]    setup      365.7     366.9     366.9    -1.1
+FF      out_verdict[0]    hold        49.5      48.6      48.6    +0.9
+FF      out_verdict[31]   setup      367.4     368.0     368.0    -0.6
+FF      out_verdict[31]   hold        48.1      47.7      47.7    +0.4
+======  ================  ======  ========  ========  ========  ======
+
+Every output lies within 3.0 ps of sign-off, and flat timing with
+sign-off's SPEF within 0.1 ps, so what is left there is extraction. Note
+that the layout tool's own timer, given the same reference pin in an
+SDC, counts an output's setup from the reference's early arrival with
+the reconvergence credit, and its hold from the late arrival. That is
+35.6 ps less slack on both checks of ``out_data[0]`` at SS. A top that
+times the views that way is pessimistic by as much.
+
+Eight checks differ by more than 5 ps. All of them are on inputs, and
+``HANDOFF_SIGNOFF_EXPLAINED`` in ``mk/handoff.mk`` names them with a
+bound.
+
+Input hold (six checks, 5.5 to 9.4 ps, the view optimistic) has two
+causes. The views' extraction makes the capture clock a little earlier
+than sign-off's does, which accounts for the view less flat column (1.2
+to 5.2 ps). Sign-off's constraints also put the BUFx2 driving cell on
+clk, which the views' constraints keep off the clock port. With it, clk
+arrives 6.4 ps late and 4.8 ps early at SS and the first clock buffer
+is slower, so the late capture edge gains more than the early reference
+edge. Flat timing with sign-off's effective SDC gave 64.4 ps for the
+hold slack of ``in_data[0]`` at SS, against 67.1 ps without the driving
+cell. The last 1.5 ps lie between the layout tool's timer and sign-off's.
+The flat less sign-off part is the same on every input (4.2 ps at SS, 2.4
+at TT, 1.5 at FF). The bound is 10 ps.
+
+``in_valid`` setup (22.6 ps at SS, 5.7 ps at TT) is a limit of sign-off's
+table, which keeps one path for each endpoint. The worst path of
+``in_valid`` ends at ``u_ingress_stage.side[14]``, where the table keeps
+the path of ``in_start`` (105.6 ps at SS), so its worst ``in_valid``
+entry is the clock gate enable ``u_ingress_stage.g_data0[5].u_gate.u_icg/ENA``.
+Flat timing with sign-off's effective SDC and SPEF gives 118.6 ps for
+``in_valid`` to ``side[14]`` at SS, against 119.8 ps for the view. The
+bound is 25 ps.
+
+A smaller extraction difference could not be had from the view scripts.
+Setting the platform's via resistances (``setRC.tcl``) on the cut layers
+before the extraction in ``flow/handoff_views.tcl`` left every arc of
+the views unchanged to 0.01 ps, so that change was taken back and the
+views were written again without it.
+
+The check's test compares the slow view with the fast corner's sign-off
+run (all 26 checks refused), and the slow view with a copy of the SS
+table of slacks that lost every path from ``in_data[0]`` and holds
+400.0 ps for the setup slack of ``out_data[0]``
+(``tests/cases/handoff/bad_signoff_slacks.sed``). It refused both: the
+first with 26 of 26 checks, the second with both checks of
+``in_data[0]`` not timed and ``out_data[0]`` setup off.
+
+.. code-block:: text
+
+   PASS  signoff_ports  78 checks within 5 ps of sign-off or explained (8 explained)
+   FAIL  signoff_ports  26 of 26 checks off by more than 5 ps without a cause, or not timed
+   FAIL  signoff_ports  3 of 24 checks off by more than 5 ps without a cause, or not timed
+
+6 Not checked
 =============
 
 The ECO revision's views, checks and pin order comparison have not run,
@@ -183,4 +357,9 @@ Only 13 ports of 1,157 were compared with flat timing, in the functional
 mode, and no scan shift view was written. The SPEF files are one nominal
 extraction, so the views at SS and FF carry no RC corner of their own.
 No top has yet read the views, and sign-off's levels check has not judged
-them.
+them. The comparison with sign-off covers the base only, because the
+ECO's sign-off run (``build/signoff/brambling_eco``) does not exist yet.
+At SS the hold slack of ``in_start`` at ``u_ingress_stage.side[1]`` is
+50.6 ps flat with sign-off's SPEF and 58.0 ps in sign-off. The cause of
+that difference was not found, and the view lies within 3.3 ps of
+sign-off there.

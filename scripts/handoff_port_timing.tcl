@@ -116,4 +116,26 @@ foreach port $outputs {
     puts $table [format "%-16s %-6s %9.2f  %s" $port $arc $value [get_full_name [get_property $end startpoint]]]
   }
 }
+
+# ---------------------------------------------------------------------------
+# Reference register
+# ---------------------------------------------------------------------------
+
+# Sign-off counts the port budgets from the clock at one register's clock
+# pin. With PORT_REFERENCE set, the flat side adds that pin's late and
+# early clock arrival, which a top adds to the view's budgets.
+if {$side eq "flat" && [info exists ::env(PORT_REFERENCE)]} {
+  set reference [get_pins -quiet $::env(PORT_REFERENCE)]
+  if {[llength $reference] != 1} {
+    error "handoff_port_timing: no pin $::env(PORT_REFERENCE)"
+  }
+  set vertex [lindex [$reference vertices] 0]
+  foreach {delay arc} {max late min early} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $delay]
+    if {$path eq "" || $path eq "NULL"} {
+      error "handoff_port_timing: no clock reaches $::env(PORT_REFERENCE)"
+    }
+    puts $table [format "%-16s %-6s %9.2f  %s" reference $arc [get_property $path arrival] $::env(PORT_REFERENCE)]
+  }
+}
 close $table

@@ -42,7 +42,7 @@ HANDOFF_LIMIT_PS := 5
 
 # The sign-off run whose port slacks each revision's views must predict.
 # The run folder holds the layout, parasitics and timing of that run.
-SIGNOFF_RUN     ?= build/signoff/full
+SIGNOFF_RUN     ?= build/signoff/brambling
 SIGNOFF_RUN_ECO ?= build/signoff/brambling_eco
 handoff_signoff_brambling     := $(SIGNOFF_RUN)
 handoff_signoff_brambling_eco := $(SIGNOFF_RUN_ECO)

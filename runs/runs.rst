@@ -27,6 +27,9 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 3d     5057927    clock tree  +16.3    0.0      +5.3     -         -      12,402    86,363  003_first_full_pass
 3d     5057927    global rt   +15.6    0.0      +6.2     0         -      12,578    88,398  003_first_full_pass
 3d     5057927    final       +13.3    0.0      +5.3     -         0      12,578    88,398  003_first_full_pass
+004    50fb8dc    views       -        -        -        -         -      -         -       004_handoff_views
+5b     (scratch)  ECO final   -2.8     -2.8     +5.2     -         0      12,596    88,551  005_eco_revision
+5c     247ce4a    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  005_eco_revision
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -37,4 +40,7 @@ propagated clocks, and after routing with the flow's extraction. The
 overflow counts gcell edges over the router's reserve that still have free
 tracks. The whole sign-off of runs 3b to 3d is in the record of run 003,
 and ``runs/signoff.csv``, written by ``signoff run --record``, holds the
-figures of the last recorded sign-off (run 3d).
+figures of the last recorded sign-off of each revision (run 3d for the
+base, run 5c for the ECO revision). Run 004 wrote and checked the hand-off
+views, and the runs of 005 are the ECO stage on the base database, with
+the flow's figures of the ECO's final stage.

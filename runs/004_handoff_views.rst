@@ -363,3 +363,13 @@ At SS the hold slack of ``in_start`` at ``u_ingress_stage.side[1]`` is
 50.6 ps flat with sign-off's SPEF and 58.0 ps in sign-off. The cause of
 that difference was not found, and the view lies within 3.3 ps of
 sign-off there.
+
+7 ECO revision and release
+==========================
+
+The views of the ECO revision were built and checked with the same
+targets once its database existed, and again in the release run (run
+006): its abstract holds the 1,157 signal pins, the 86 supply straps and
+19,387 blockage shapes on M1 to M7, its 78 sampled arcs lie within 5 ps of
+flat timing, its port slacks agree with the sign-off's within 5 ps or are
+explained (6 explained), and its pin order equals the base's.

@@ -30,6 +30,8 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 004    50fb8dc    views       -        -        -        -         -      -         -       004_handoff_views
 5b     (scratch)  ECO final   -2.8     -2.8     +5.2     -         0      12,596    88,551  005_eco_revision
 5c     247ce4a    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  005_eco_revision
+006    709bfd0    final       +13.3    0.0      +5.3     -         0      12,578    88,398  006_release
+006    709bfd0    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  006_release
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -43,4 +45,6 @@ and ``runs/signoff.csv``, written by ``signoff run --record``, holds the
 figures of the last recorded sign-off of each revision (run 3d for the
 base, run 5c for the ECO revision). Run 004 wrote and checked the hand-off
 views, and the runs of 005 are the ECO stage on the base database, with
-the flow's figures of the ECO's final stage.
+the flow's figures of the ECO's final stage. Run 006 is release 1.0,
+``make signoff`` of both revisions from a clean checkout with the release
+bars, whose layouts equal those of runs 3d and 5c.

@@ -38,8 +38,8 @@ Item                     Name
 Top module and level     ``brambling``
 ECO revision             ``brambling_eco``
 Core clock               ``clk``, 0.840 ns
-Scan shift clock         ``scan_clk``, 4.000 ns
-Modes                    ``func``, ``shift``
+Scan clock               ``scan_clk``, 4.000 ns
+Modes                    ``func``, ``shift``, ``capture``
 Head-in, head-out ports  ``in_*``, ``out_*``
 =======================  ==================================================
 
@@ -242,17 +242,32 @@ with the pins of the LEF (``rclk``, ``wclk``, ``raddr_in``, ``waddr_in``,
 ``clk`` and ``scan_clk`` meet in one ``clock_mux`` at the south pins, which
 is selected by ``scan_mode``. The modes are given in the following table.
 
-=========  =============  ===========  ============
-Mode       ``scan_mode``  ``scan_en``  Clock
-=========  =============  ===========  ============
-``func``   0              0            ``clk``
-``shift``  1              1            ``scan_clk``
-=========  =============  ===========  ============
+===========  =============  ===========  ============
+Mode         ``scan_mode``  ``scan_en``  Clock
+===========  =============  ===========  ============
+``func``     0              0            ``clk``
+``shift``    1              1            ``scan_clk``
+``capture``  1              0            ``scan_clk``
+===========  =============  ===========  ============
 
 No register crosses between the two clocks, and they are timed as exclusive
-clocks behind the mux. ``scan_en`` is constant in both modes, so no capture
-mode is timed. The mux is a plain AND-OR select, so ``scan_mode`` must only
-change while both clocks are stopped.
+clocks behind the mux. The ``capture`` mode is the capture cycle of every
+scan pattern: the function runs for one ``scan_clk`` edge with ``scan_en``
+low. Each mode has its own constraints (``constraints/brambling_func.sdc``,
+``brambling_shift.sdc`` and ``brambling_capture.sdc``), and the scan modes
+give every port the tester's budget of a quarter of the scan period. The
+mux is a plain AND-OR select, so ``scan_mode`` must only change while both
+clocks are stopped.
+
+The layout is repaired in the ``func`` mode alone, and ``capture`` needs no
+repair of its own. Every register-to-register path of ``capture`` is a
+path of ``func``, launched and captured through the same tree below the
+mux, so its hold slack is that of ``func`` and its setup has the 3.16 ns
+that the longer period adds. The port paths of ``capture`` have 1,000 ps
+budgets against the 340 ps and 380 ps of ``func``. The sign-off timing of
+the base found the same 32,129 hold endpoints in both modes, each within
+1.1 ps of its ``func`` slack and never below it, at SS, TT and FF (run
+007).
 
 6.2 Reset
 ---------

@@ -14,8 +14,8 @@ period_ns = 0.840
 uncertainty_ns = [0.010, 0.025]
 
 [[timing.clock]]
-name = "scan_clk"              # scan shift clock, 250 MHz, own pin
-modes = ["shift"]
+name = "scan_clk"              # scan clock, 250 MHz, own pin: shift, and capture with scan_en low
+modes = ["shift", "capture"]
 period_ns = 4.0
 uncertainty_ns = [0.010, 0.025]
 

@@ -21,6 +21,10 @@ sdc  = ["constraints/brambling_func.sdc"]
 name = "shift"
 sdc  = ["constraints/brambling_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/brambling_capture.sdc"]
+
 # ---------------------------------------------------------------- ports in func
 [[timing.port]]
 name = "clk"
@@ -45,39 +49,39 @@ modes = ["func"]
 output_ns = [0.0, 0.380]
 load_ff = 4
 
-# ---------------------------------------------------------------- ports in shift
+# ---------------------------------------------------------------- ports in shift and capture
 [[timing.port]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = "scan_in*"              # the tester, a quarter of the shift period
-modes = ["shift"]
+name = "scan_in*"              # the tester, a quarter of the scan period
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 1.0]
 load_ff = 4
 
 [[timing.port]]
-name = "in_*"                  # held still by the tester while it shifts
-modes = ["shift"]
+name = "in_*"                  # held by the tester in shift, applied in capture
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "out_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 1.0]
 load_ff = 4
 

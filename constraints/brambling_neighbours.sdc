@@ -5,7 +5,7 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries. The
 # file stands alone: it sources nothing and names only the block's ports.
 # It is read in the functional mode unless brambling_mode is set to shift
-# before it is read.
+# or capture before it is read.
 
 if {![info exists ::brambling_mode]} {
   set ::brambling_mode func
@@ -27,26 +27,36 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # ---------------------------------------------------------------------------
 
 # func: scan_mode selects clk in the block's clock mux, and scan_en holds
-# the scan flops on their functional inputs. shift: both are 1.
+# the scan flops on their functional inputs. shift: both are 1. capture:
+# scan_mode selects scan_clk, and scan_en holds the functional inputs.
 switch $::brambling_mode {
   func {
-    set mode_value   0
-    set port_clock   clk
-    set input_budget 340
-    set output_budget 380
+    set scan_mode_value 0
+    set scan_en_value   0
+    set port_clock      clk
+    set input_budget    340
+    set output_budget   380
   }
   shift {
-    set mode_value   1
-    set port_clock   scan_clk
-    set input_budget 1000
-    set output_budget 1000
+    set scan_mode_value 1
+    set scan_en_value   1
+    set port_clock      scan_clk
+    set input_budget    1000
+    set output_budget   1000
+  }
+  capture {
+    set scan_mode_value 1
+    set scan_en_value   0
+    set port_clock      scan_clk
+    set input_budget    1000
+    set output_budget   1000
   }
   default {
-    error "brambling_neighbours.sdc: brambling_mode is $::brambling_mode, not func or shift"
+    error "brambling_neighbours.sdc: brambling_mode is $::brambling_mode, not func, shift or capture"
   }
 }
-set_case_analysis $mode_value [get_ports scan_mode]
-set_case_analysis $mode_value [get_ports scan_en]
+set_case_analysis $scan_mode_value [get_ports scan_mode]
+set_case_analysis $scan_en_value   [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Port drivers and loads
@@ -74,8 +84,8 @@ set_input_delay  -clock $port_clock -max $input_budget  [get_ports rst_n]
 set_input_delay  -clock $port_clock -min 0              [get_ports rst_n]
 
 # In the functional mode the chains carry no data but keep the head
-# budgets. In shift the tester drives scan_in and samples scan_out within a
-# quarter of the shift period.
+# budgets. In shift and capture the tester drives scan_in and samples
+# scan_out within a quarter of the scan period.
 set_input_delay  -clock $port_clock -max $input_budget  [get_ports scan_in*]
 set_input_delay  -clock $port_clock -min 0              [get_ports scan_in*]
 set_output_delay -clock $port_clock -max $output_budget [get_ports scan_out*]

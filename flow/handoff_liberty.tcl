@@ -11,12 +11,12 @@ foreach lib $::env(MODEL_LIBS) {
 }
 read_db $::env(MODEL_DB)
 
-# The constraints are the functional ones without a driving cell on the
-# clock port, which the model would count into every arc.
+# The constraints are the mode's own without a driving cell on the clock
+# ports, which the model would count into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 read_spef $::env(MODEL_SPEF)
 
-write_timing_model -library_name brambling_$::env(MODEL_CORNER) -cell_name brambling $::env(MODEL_OUT)
+write_timing_model -library_name $::env(MODEL_NAME) -cell_name brambling $::env(MODEL_OUT)

@@ -20,6 +20,11 @@ HANDOFF_DIR       := build/handoff
 HANDOFF_KNOWN     := brambling brambling_eco
 HANDOFF_REVISIONS ?= $(HANDOFF_KNOWN)
 HANDOFF_CORNERS   := SS TT FF
+HANDOFF_MODES     := func shift capture
+
+# The views' parasitics and their comparison with sign-off are read by
+# OpenROAD, the timer of the sign-off.
+OPENROAD_RUN ?= openroad -exit -no_splash -threads 2
 
 # ---------------------------------------------------------------------------
 # Revisions
@@ -37,22 +42,47 @@ handoff_layout_brambling_eco := build/flow/brambling_eco/final/brambling.gds
 # The abstract keeps blockages on the signal layers only.
 HANDOFF_ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
-# A view arc may differ from flat timing by at most this many ps.
-HANDOFF_LIMIT_PS := 5
+# A view arc may be at most this many ps optimistic against flat timing.
+# Pessimism above HANDOFF_NOTE_PS is printed with its cause.
+HANDOFF_LIMIT_PS := 1
+HANDOFF_NOTE_PS  := 10
 
-# The sign-off run whose port slacks each revision's views must predict.
-# The run folder holds the layout, parasitics and timing of that run.
+# The sign-off run whose timing each revision's views must not beat. The
+# run folder holds the layout, parasitics and timing of that run.
 SIGNOFF_RUN     ?= build/signoff/brambling
 SIGNOFF_RUN_ECO ?= build/signoff/brambling_eco
 handoff_signoff_brambling     := $(SIGNOFF_RUN)
 handoff_signoff_brambling_eco := $(SIGNOFF_RUN_ECO)
 
-# Differences from sign-off over HANDOFF_LIMIT_PS that have a known
-# cause, as CORNER/PORT/CHECK/BOUND_PS. Input hold: the views' extraction
-# differs from sign-off's, and the views' constraints keep the driving
-# cell off the clock port. in_valid setup: sign-off keeps one path
-# per endpoint, and at in_valid's worst endpoint it keeps in_start's path.
-HANDOFF_SIGNOFF_EXPLAINED := */in_*/hold/10 */in_valid/setup/25
+# $(call signoff_libs,RUN,CORNER): the corner's libraries as the sign-off
+# run read them. It keeps a copy of those it changed (the clock gate's
+# arcs without their when conditions, so that a clock passes a gate whose
+# test enable is held at 1 in shift).
+signoff_libs = $(foreach lib,$(call corner_libs,$(2)),$(or $(wildcard $(1)/liberty$(lib)),$(lib)))
+
+# $(call mode_of,MODE_CORNER) and $(call corner_of,MODE_CORNER)
+mode_of   = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+# ---------------------------------------------------------------------------
+# Constraints of the views and their checks
+# ---------------------------------------------------------------------------
+
+# The models' constraints are the mode's own with the driving cell kept
+# off the clock ports, which the model would count into every arc.
+$(HANDOFF_DIR)/constraints/model_%.sdc: constraints/brambling_%.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
+	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]' $@ \
+	  || { echo "handoff: no set_driving_cell on [all_inputs] in $<"; rm -f $@; exit 1; }
+
+# Flat timing reads the mode's own constraints without the port budgets,
+# and then puts zero delays on every port.
+$(HANDOFF_DIR)/constraints/zero_%.sdc: constraints/brambling_%.sdc
+	@mkdir -p $(@D)
+	sed -E '/^source \/opt\/signoff\/sdc\.tcl/d; /at_mean_arrival/d; /^set_(input|output)_delay /d' $< > $@
+	! grep -q 'set_input_delay\|set_output_delay\|clock_reference' $@ \
+	  || { echo "handoff: port budgets left in $@"; rm -f $@; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Views
@@ -62,7 +92,8 @@ HANDOFF_SIGNOFF_EXPLAINED := */in_*/hold/10 */in_valid/setup/25
 define handoff_rules
 handoff_out_$(1) := $(HANDOFF_DIR)/$(1)
 handoff_views_$(1) := $$(addprefix $(HANDOFF_DIR)/$(1)/,brambling.gds brambling.odb brambling.v brambling.lef \
-  brambling.sdc $$(foreach corner,$(HANDOFF_CORNERS),brambling_$$(corner).lib brambling_$$(corner).spef))
+  brambling.sdc $$(foreach corner,$(HANDOFF_CORNERS),brambling_$$(corner).spef \
+  $$(foreach mode,$(HANDOFF_MODES),brambling_$$(mode)_$$(corner).lib)))
 
 handoff_inputs_$(1) := $$(handoff_db_$(1)) $$(addprefix $$(handoff_final_$(1))/,brambling.def brambling.v brambling.gds)
 
@@ -87,36 +118,42 @@ $(HANDOFF_DIR)/$(1)/brambling.sdc: constraints/brambling_neighbours.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Abstract and extraction in one session. The rules hold one model, so
-# the SS, TT and FF files are the same extraction.
-$(HANDOFF_DIR)/$(1)/work/views.done: $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_views.tcl flow/handoff_lef.tcl
-	@mkdir -p $$(@D)
-	VIEW_DB=$$(handoff_db_$(1)) VIEW_LEF=$$(@D)/abstract.lef VIEW_SPEF=$$(@D)/extracted.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_RUN) flow/handoff_views.tcl > $$(@D)/views.log 2>&1 || { tail -5 $$(@D)/views.log; exit 1; }
-	tclsh flow/handoff_lef.tcl $$(@D)/abstract.lef $(HANDOFF_DIR)/$(1)/brambling.lef "$(HANDOFF_ROUTING_LAYERS)"
-	for corner in $(HANDOFF_CORNERS); do cp $$(@D)/extracted.spef $(HANDOFF_DIR)/$(1)/brambling_$$$$corner.spef; done
-	touch $$@
+# Abstract
+$(HANDOFF_DIR)/$(1)/brambling.lef: $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_views.tcl flow/handoff_lef.tcl
+	@mkdir -p $(HANDOFF_DIR)/$(1)/work
+	VIEW_DB=$$(handoff_db_$(1)) VIEW_LEF=$(HANDOFF_DIR)/$(1)/work/abstract.lef \
+	  $(LAYOUT_RUN) flow/handoff_views.tcl > $(HANDOFF_DIR)/$(1)/work/views.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/$(1)/work/views.log; exit 1; }
+	tclsh flow/handoff_lef.tcl $(HANDOFF_DIR)/$(1)/work/abstract.lef $$@ "$(HANDOFF_ROUTING_LAYERS)"
 
-$(HANDOFF_DIR)/$(1)/brambling.lef $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/brambling_$$(corner).spef): \
-  $(HANDOFF_DIR)/$(1)/work/views.done
-	@test -f $$@
+# Parasitics. The rules hold one model, so the SS, TT and FF files are
+# the same extraction.
+$(HANDOFF_DIR)/$(1)/work/extracted.spef: $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_extract.tcl
+	EXTRACT_LEFS="$(FLOW_LEFS)" EXTRACT_DEF=$$(handoff_final_$(1))/brambling.def EXTRACT_SPEF=$$@.new \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_RUN) flow/handoff_extract.tcl > $(HANDOFF_DIR)/$(1)/work/extract.log 2>&1 \
+	  || { tail -5 $(HANDOFF_DIR)/$(1)/work/extract.log; exit 1; }
+	grep -q '^Error' $(HANDOFF_DIR)/$(1)/work/extract.log && { tail -5 $(HANDOFF_DIR)/$(1)/work/extract.log; exit 1; } || true
+	mv $$@.new $$@
 
-# The models' constraints are the functional SDC with the driving cell
-# kept off the clock port.
-$(HANDOFF_DIR)/$(1)/work/model_func.sdc: constraints/brambling_func.sdc
-	@mkdir -p $$(@D)
-	sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $$< > $$@
-	grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]' $$@ \
-	  || { echo "handoff: no set_driving_cell on [all_inputs] in $$<"; rm -f $$@; exit 1; }
+$(HANDOFF_DIR)/$(1)/brambling_%.spef: $(HANDOFF_DIR)/$(1)/work/extracted.spef
+	cp $$< $$@
 
-# One session a corner, with that corner's libraries alone
-$(HANDOFF_DIR)/$(1)/brambling_%.lib: $(HANDOFF_DIR)/$(1)/brambling_%.spef $(HANDOFF_DIR)/$(1)/work/model_func.sdc \
-  $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_liberty.tcl flow/handoff_liberty_derate.tcl
-	MODEL_LIBS="$$(call corner_libs,$$*)" MODEL_DB=$$(handoff_db_$(1)) MODEL_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc \
-	  MODEL_SPEF=$(HANDOFF_DIR)/$(1)/brambling_$$*.spef MODEL_CORNER=$$* MODEL_OUT=$(HANDOFF_DIR)/$(1)/work/model_$$*.lib \
+# Timing models, one session a mode and corner, with that corner's
+# libraries alone
+.PRECIOUS: $(HANDOFF_DIR)/$(1)/work/model_%.lib
+$(HANDOFF_DIR)/$(1)/work/model_%.lib: $(HANDOFF_DIR)/$(1)/work/extracted.spef \
+  $(HANDOFF_DIR)/constraints/model_$$$$(call mode_of,$$$$*).sdc $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_liberty.tcl
+	MODEL_LIBS="$$(call corner_libs,$$(call corner_of,$$*))" MODEL_DB=$$(handoff_db_$(1)) \
+	  MODEL_SDC=$(HANDOFF_DIR)/constraints/model_$$(call mode_of,$$*).sdc MODEL_SPEF=$(HANDOFF_DIR)/$(1)/work/extracted.spef \
+	  MODEL_NAME=brambling_$$* MODEL_OUT=$$@.new \
 	  $(LAYOUT_RUN) flow/handoff_liberty.tcl > $(HANDOFF_DIR)/$(1)/work/model_$$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/$(1)/work/model_$$*.log; exit 1; }
-	tclsh flow/handoff_liberty_derate.tcl $(HANDOFF_DIR)/$(1)/work/model_$$*.lib $(HANDOFF_DIR)/$(1)/work/model_func.sdc $$@
+	mv $$@.new $$@
+
+$(HANDOFF_DIR)/$(1)/brambling_%.lib: $(HANDOFF_DIR)/$(1)/work/model_%.lib \
+  $(HANDOFF_DIR)/constraints/model_$$$$(call mode_of,$$$$*).sdc flow/handoff_liberty_margin.tcl
+	tclsh flow/handoff_liberty_margin.tcl $$< $(HANDOFF_DIR)/constraints/model_$$(call mode_of,$$*).sdc \
+	  $$(call mode_of,$$*) $$(call corner_of,$$*) $$@
 
 handoff-$(1): $$(handoff_views_$(1))
 .PHONY: handoff-$(1)
@@ -129,74 +166,72 @@ handoff-lef-check-$(1): $(HANDOFF_DIR)/$(1)/brambling.lef $(HANDOFF_DIR)/$(1)/wo
 	@command -v tclsh > /dev/null || { echo "FAIL  handoff_lef  tclsh not found"; exit 1; }
 	tclsh scripts/handoff_lef_check.tcl $(HANDOFF_DIR)/$(1)/brambling.lef $$(handoff_final_$(1))/brambling.def doc/pin_order
 
-# Flat timing of the routed database and timing of the view, each with
-# the corner's own SPEF and libraries
-$(HANDOFF_DIR)/$(1)/check/flat_%.txt: $(HANDOFF_DIR)/$(1)/brambling_%.spef $(HANDOFF_DIR)/$(1)/work/model_func.sdc \
-  $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_timing.tcl
-	@mkdir -p $$(@D)
-	PORT_SIDE=flat PORT_LIBS="$$(call corner_libs,$$*)" PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb \
-	  PORT_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc PORT_SPEF=$(HANDOFF_DIR)/$(1)/brambling_$$*.spef PORT_OUT=$$@ \
-	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
-
+# The view of each mode and corner timed as one cell under the
+# neighbours' constraints
 $(HANDOFF_DIR)/$(1)/check/view_%.txt: $(HANDOFF_DIR)/$(1)/brambling_%.lib $(HANDOFF_DIR)/$(1)/brambling.v \
-  $(HANDOFF_DIR)/$(1)/brambling.sdc scripts/handoff_port_timing.tcl
+  $(HANDOFF_DIR)/$(1)/brambling.lef $(HANDOFF_DIR)/$(1)/brambling.sdc scripts/handoff_port_arcs.tcl
 	@mkdir -p $$(@D)
-	PORT_SIDE=view PORT_LIBS="$$(call corner_libs,$$*)" PORT_VIEW=$(HANDOFF_DIR)/$(1)/brambling_$$*.lib \
-	  PORT_NETLIST=$(HANDOFF_DIR)/$(1)/brambling.v PORT_SDC=$(HANDOFF_DIR)/$(1)/brambling.sdc PORT_OUT=$$@ \
-	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $$(@D)/view_$$*.log 2>&1 || { tail -5 $$(@D)/view_$$*.log; exit 1; }
+	PORT_SIDE=view PORT_MODE=$$(call mode_of,$$*) PORT_LIBS="$$(call corner_libs,$$(call corner_of,$$*))" \
+	  PORT_LEFS="$$(firstword $(FLOW_LEFS)) $(HANDOFF_DIR)/$(1)/brambling.lef" PORT_VIEW=$(HANDOFF_DIR)/$(1)/brambling_$$*.lib \
+	  PORT_NETLIST=$(HANDOFF_DIR)/$(1)/brambling.v PORT_SDC=$(HANDOFF_DIR)/$(1)/brambling.sdc PORT_OUT=$$@.new \
+	  $(OPENROAD_RUN) scripts/handoff_port_arcs.tcl > $$(@D)/view_$$*.log 2>&1 || { tail -5 $$(@D)/view_$$*.log; exit 1; }
+	mv $$@.new $$@
 
-handoff-liberty-check-$(1): $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/check/flat_$$(corner).txt \
-  $(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt)
-	@command -v tclsh > /dev/null || { echo "FAIL  liberty_flat  tclsh not found"; exit 1; }
-	@tclsh scripts/handoff_liberty_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_DIR)/$(1)/check/liberty_flat.txt \
-	  $$(foreach corner,$(HANDOFF_CORNERS),$$(corner) $(HANDOFF_DIR)/$(1)/check/flat_$$(corner).txt \
-	  $(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt); \
-	  status=$$$$?; cat $(HANDOFF_DIR)/$(1)/check/liberty_flat.txt; exit $$$$status
+# Flat timing of the routed database with the views' own SPEF
+$(HANDOFF_DIR)/$(1)/check/flat_%.txt: $(HANDOFF_DIR)/$(1)/work/extracted.spef $(HANDOFF_DIR)/constraints/zero_$$$$(call mode_of,$$$$*).sdc \
+  $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_arcs.tcl
+	@mkdir -p $$(@D)
+	PORT_SIDE=flat PORT_MODE=$$(call mode_of,$$*) PORT_LIBS="$$(call corner_libs,$$(call corner_of,$$*))" \
+	  PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb PORT_SDC=$(HANDOFF_DIR)/constraints/zero_$$(call mode_of,$$*).sdc \
+	  PORT_SPEF=$(HANDOFF_DIR)/$(1)/work/extracted.spef PORT_OUT=$$@.new \
+	  $(LAYOUT_RUN) scripts/handoff_port_arcs.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
+	mv $$@.new $$@
+
+# $(call handoff_groups_REVISION,,FLAT_DIR,OWN_DIR,STA): MODE CORNER VIEW
+# FLAT OWN STA for every mode and corner
+handoff_groups_$(1) = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$(mode) $$(corner) \
+  $(HANDOFF_DIR)/$(1)/check/view_$$(mode)_$$(corner).txt $$(2)/flat_$$(mode)_$$(corner).txt \
+  $$(if $$(3),$$(3)/flat_$$(mode)_$$(corner).txt,-) $$(call $$(4),$$(mode),$$(corner))))
+no_table = -
+
+handoff-liberty-check-$(1): $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/$(1)/check/flat_$$(mode)_$$(corner).txt $(HANDOFF_DIR)/$(1)/check/view_$$(mode)_$$(corner).txt))
+	@command -v tclsh > /dev/null || { echo "FAIL  view_ports  tclsh not found"; exit 1; }
+	@tclsh scripts/handoff_view_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_NOTE_PS) \
+	  $(HANDOFF_DIR)/$(1)/check/views_flat.txt $$(call handoff_groups_$(1),,$(HANDOFF_DIR)/$(1)/check,,no_table); \
+	  status=$$$$?; head -12 $(HANDOFF_DIR)/$(1)/check/views_flat.txt 2>/dev/null; exit $$$$status
 
 # ---------------------------------------------------------------------------
 # Views against sign-off
 # ---------------------------------------------------------------------------
 
-# Sign-off's reference register of each corner, from its table of slacks
-.PRECIOUS: $(HANDOFF_DIR)/$(1)/signoff/reference_%.txt
-$(HANDOFF_DIR)/$(1)/signoff/reference_%.txt: $$(handoff_signoff_$(1))/timing/func/%/sta.tsv
+# Flat timing of the sign-off's own database with its parasitics
+$(HANDOFF_DIR)/$(1)/signoff/flat_%.txt: $$(handoff_signoff_$(1))/parasitics/$$$$(call corner_of,$$$$*).spef \
+  $(HANDOFF_DIR)/constraints/zero_$$$$(call mode_of,$$$$*).sdc scripts/handoff_port_arcs.tcl
 	@mkdir -p $$(@D)
-	awk -F'\t' '$$$$1 == "reference" && $$$$2 == "clk" { print $$$$3 }' $$< > $$@
-	@test $$$$(wc -l < $$@) -eq 1 || { echo "handoff: no single clk reference in $$<"; rm -f $$@; exit 1; }
+	@test -f $$(handoff_signoff_$(1))/layout/final.odb || { echo "handoff: no sign-off layout in $$(handoff_signoff_$(1))"; exit 1; }
+	PORT_SIDE=flat PORT_MODE=$$(call mode_of,$$*) PORT_LIBS="$$(call signoff_libs,$$(handoff_signoff_$(1)),$$(call corner_of,$$*))" \
+	  PORT_DB=$$(handoff_signoff_$(1))/layout/final.odb PORT_SDC=$(HANDOFF_DIR)/constraints/zero_$$(call mode_of,$$*).sdc \
+	  PORT_SPEF=$$< PORT_OUT=$$@.new \
+	  $(OPENROAD_RUN) scripts/handoff_port_arcs.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
+	mv $$@.new $$@
 
-# Flat timing with the reference register's clock arrival, once with the
-# views' SPEF and once with sign-off's
-$(HANDOFF_DIR)/$(1)/signoff/own_%.txt: $(HANDOFF_DIR)/$(1)/signoff/reference_%.txt $(HANDOFF_DIR)/$(1)/brambling_%.spef \
-  $(HANDOFF_DIR)/$(1)/work/model_func.sdc $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_timing.tcl
-	PORT_SIDE=flat PORT_LIBS="$$(call corner_libs,$$*)" PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb \
-	  PORT_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc PORT_SPEF=$(HANDOFF_DIR)/$(1)/brambling_$$*.spef \
-	  PORT_REFERENCE="$$$$(cat $$<)" PORT_OUT=$$@ \
-	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $$(@D)/own_$$*.log 2>&1 || { tail -5 $$(@D)/own_$$*.log; exit 1; }
+handoff_sta_$(1) = $$(handoff_signoff_$(1))/timing/$$(1)/$$(2)/sta.tsv
 
-$(HANDOFF_DIR)/$(1)/signoff/flat_%.txt: $(HANDOFF_DIR)/$(1)/signoff/reference_%.txt $$(handoff_signoff_$(1))/parasitics/%.spef \
-  $(HANDOFF_DIR)/$(1)/work/model_func.sdc $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_timing.tcl
-	PORT_SIDE=flat PORT_LIBS="$$(call corner_libs,$$*)" PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb \
-	  PORT_SDC=$(HANDOFF_DIR)/$(1)/work/model_func.sdc PORT_SPEF=$$(handoff_signoff_$(1))/parasitics/$$*.spef \
-	  PORT_REFERENCE="$$$$(cat $$<)" PORT_OUT=$$@ \
-	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
-
-handoff-signoff-compare-$(1): $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt \
-  $(HANDOFF_DIR)/$(1)/signoff/own_$$(corner).txt $(HANDOFF_DIR)/$(1)/signoff/flat_$$(corner).txt) $(HANDOFF_DIR)/$(1)/brambling.sdc
-	@command -v tclsh > /dev/null || { echo "FAIL  signoff_ports  tclsh not found"; exit 1; }
-	@tclsh scripts/handoff_signoff_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_DIR)/$(1)/signoff/ports.txt \
-	  $(HANDOFF_DIR)/$(1)/brambling.sdc "$(HANDOFF_SIGNOFF_EXPLAINED)" \
-	  $$(foreach corner,$(HANDOFF_CORNERS),$$(corner) $(HANDOFF_DIR)/$(1)/check/view_$$(corner).txt \
-	  $(HANDOFF_DIR)/$(1)/signoff/own_$$(corner).txt $(HANDOFF_DIR)/$(1)/signoff/flat_$$(corner).txt \
-	  $$(handoff_signoff_$(1))/timing/func/$$(corner)/sta.tsv); \
-	  status=$$$$?; cat $(HANDOFF_DIR)/$(1)/signoff/ports.txt 2>/dev/null; exit $$$$status
+handoff-signoff-compare-$(1): $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_DIR)/$(1)/signoff/flat_$$(mode)_$$(corner).txt $(HANDOFF_DIR)/$(1)/check/view_$$(mode)_$$(corner).txt \
+  $(HANDOFF_DIR)/$(1)/check/flat_$$(mode)_$$(corner).txt))
+	@command -v tclsh > /dev/null || { echo "FAIL  view_ports  tclsh not found"; exit 1; }
+	@tclsh scripts/handoff_view_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_NOTE_PS) \
+	  $(HANDOFF_DIR)/$(1)/signoff/views_signoff.txt \
+	  $$(call handoff_groups_$(1),,$(HANDOFF_DIR)/$(1)/signoff,$(HANDOFF_DIR)/$(1)/check,handoff_sta_$(1)); \
+	  status=$$$$?; head -12 $(HANDOFF_DIR)/$(1)/signoff/views_signoff.txt 2>/dev/null; exit $$$$status
 
 .PHONY: handoff-lef-check-$(1) handoff-liberty-check-$(1) handoff-signoff-compare-$(1)
 endef
 
+.SECONDEXPANSION:
 $(foreach revision,$(HANDOFF_KNOWN),$(eval $(call handoff_rules,$(revision))))
-
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
-.PHONY: handoff
 
 # ---------------------------------------------------------------------------
 # Tests of the checks on the base revision
@@ -204,6 +239,8 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 HANDOFF_BASE := $(HANDOFF_DIR)/brambling
 HANDOFF_BAD  := $(HANDOFF_BASE)/bad
+
+include mk/handoff_gds.mk
 
 # The bad abstract has in_data[0] moved by two tracks, a VDD strap of M9
 # taken off and a blockage added on M8.
@@ -221,32 +258,48 @@ handoff-lef-check-test: $(HANDOFF_BASE)/brambling.lef $(HANDOFF_BASE)/work/input
 	  || { echo "HANDOFF-LEF-CHECK-TEST FAIL: the check did not refuse the bad abstract"; exit 1; }
 	@echo "HANDOFF-LEF-CHECK-TEST PASS: the check refused a moved pin, a missing strap and an M8 blockage"
 
-# Two bad views: the slow view timed as the fast one, which is what a
-# session with several corners loaded gave, and the slow model as the
-# layout tool wrote it, before its clock to output arcs were derated.
-handoff-liberty-check-test: $(HANDOFF_BASE)/brambling_SS.lib $(HANDOFF_BASE)/check/flat_SS.txt $(HANDOFF_BASE)/check/flat_FF.txt \
-  $(HANDOFF_BASE)/brambling.v $(HANDOFF_BASE)/brambling.sdc
-	@mkdir -p $(HANDOFF_BAD)
-	PORT_SIDE=view PORT_LIBS="$(call corner_libs,FF)" PORT_VIEW=$(HANDOFF_BASE)/brambling_SS.lib \
-	  PORT_NETLIST=$(HANDOFF_BASE)/brambling.v PORT_SDC=$(HANDOFF_BASE)/brambling.sdc PORT_OUT=$(HANDOFF_BAD)/view_slow_as_FF.txt \
-	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $(HANDOFF_BAD)/view_slow_as_FF.log 2>&1
-	PORT_SIDE=view PORT_LIBS="$(call corner_libs,SS)" PORT_VIEW=$(HANDOFF_BASE)/work/model_SS.lib \
-	  PORT_NETLIST=$(HANDOFF_BASE)/brambling.v PORT_SDC=$(HANDOFF_BASE)/brambling.sdc PORT_OUT=$(HANDOFF_BAD)/view_underated_SS.txt \
-	  $(LAYOUT_RUN) scripts/handoff_port_timing.tcl > $(HANDOFF_BAD)/view_underated_SS.log 2>&1
-	@tclsh scripts/handoff_liberty_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_BAD)/slow_as_FF.txt \
-	  FF $(HANDOFF_BASE)/check/flat_FF.txt $(HANDOFF_BAD)/view_slow_as_FF.txt > $(HANDOFF_BAD)/slow_as_FF.log; \
-	  test $$? -eq 1 && grep -q '^FAIL  liberty_flat' $(HANDOFF_BAD)/slow_as_FF.log \
-	  || { cat $(HANDOFF_BAD)/slow_as_FF.log; echo "HANDOFF-LIBERTY-CHECK-TEST FAIL: the slow view passed as the fast one"; exit 1; }
-	@tail -1 $(HANDOFF_BAD)/slow_as_FF.log
-	@tclsh scripts/handoff_liberty_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_BAD)/underated_SS.txt \
-	  SS $(HANDOFF_BASE)/check/flat_SS.txt $(HANDOFF_BAD)/view_underated_SS.txt > $(HANDOFF_BAD)/underated_SS.log; \
-	  test $$? -eq 1 && grep -q '^FAIL  liberty_flat' $(HANDOFF_BAD)/underated_SS.log \
-	  || { cat $(HANDOFF_BAD)/underated_SS.log; echo "HANDOFF-LIBERTY-CHECK-TEST FAIL: the model without derated outputs passed"; exit 1; }
-	@tail -1 $(HANDOFF_BAD)/underated_SS.log
-	@echo "HANDOFF-LIBERTY-CHECK-TEST PASS: the check refused the slow view as the fast one and the underated outputs"
+# Two bad views of func at SS: one made optimistic on purpose, with the
+# hold tables of in_data[0] lowered by 12 ps and the late clock to output
+# of out_data[0] by 12 ps, and the slow view timed with the fast
+# libraries as the fast one, which a session with several corners loaded
+# gave.
+BAD_VIEW := tests/cases/handoff/optimistic_view.tcl
 
-handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revision) handoff-liberty-check-$(revision)) \
-  handoff-lef-check-test handoff-liberty-check-test
+$(HANDOFF_BAD)/brambling_func_SS.lib: $(HANDOFF_BASE)/brambling_func_SS.lib $(BAD_VIEW)
+	@mkdir -p $(@D)
+	tclsh $(BAD_VIEW) $< $@
+	@! cmp -s $< $@ || { echo "HANDOFF-VIEW-TEST FAIL: $(BAD_VIEW) changed nothing"; exit 1; }
+
+$(HANDOFF_BAD)/view_optimistic_func_SS.txt: $(HANDOFF_BAD)/brambling_func_SS.lib $(HANDOFF_BASE)/brambling.v $(HANDOFF_BASE)/brambling.lef \
+  $(HANDOFF_BASE)/brambling.sdc scripts/handoff_port_arcs.tcl
+	PORT_SIDE=view PORT_MODE=func PORT_LIBS="$(call corner_libs,SS)" PORT_LEFS="$(firstword $(FLOW_LEFS)) $(HANDOFF_BASE)/brambling.lef" \
+	  PORT_VIEW=$< PORT_NETLIST=$(HANDOFF_BASE)/brambling.v PORT_SDC=$(HANDOFF_BASE)/brambling.sdc PORT_OUT=$@ \
+	  $(OPENROAD_RUN) scripts/handoff_port_arcs.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+
+$(HANDOFF_BAD)/view_slow_as_FF.txt: $(HANDOFF_BASE)/brambling_func_SS.lib $(HANDOFF_BASE)/brambling.v $(HANDOFF_BASE)/brambling.lef \
+  $(HANDOFF_BASE)/brambling.sdc scripts/handoff_port_arcs.tcl
+	@mkdir -p $(@D)
+	PORT_SIDE=view PORT_MODE=func PORT_LIBS="$(call corner_libs,FF)" PORT_LEFS="$(firstword $(FLOW_LEFS)) $(HANDOFF_BASE)/brambling.lef" \
+	  PORT_VIEW=$< PORT_NETLIST=$(HANDOFF_BASE)/brambling.v PORT_SDC=$(HANDOFF_BASE)/brambling.sdc PORT_OUT=$@ \
+	  $(OPENROAD_RUN) scripts/handoff_port_arcs.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+
+# $(call refused,NAME,MODE CORNER VIEW FLAT OWN STA,PATTERN,WHAT)
+define refused
+@tclsh scripts/handoff_view_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_NOTE_PS) $(HANDOFF_BAD)/$(1).txt $(2) \
+  > $(HANDOFF_BAD)/$(1).log; status=$$?; \
+  test $$status -eq 1 && grep -q '^FAIL  view_ports' $(HANDOFF_BAD)/$(1).log && grep -q '$(3)' $(HANDOFF_BAD)/$(1).log \
+  || { cat $(HANDOFF_BAD)/$(1).log; echo "HANDOFF-VIEW-TEST FAIL: $(4) passed"; exit 1; }
+@grep -m1 '$(3)' $(HANDOFF_BAD)/$(1).log; tail -1 $(HANDOFF_BAD)/$(1).log
+endef
+
+handoff-liberty-check-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BAD)/view_slow_as_FF.txt \
+  $(HANDOFF_BASE)/check/flat_func_SS.txt $(HANDOFF_BASE)/check/flat_func_FF.txt
+	$(call refused,optimistic_flat,func SS $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/check/flat_func_SS.txt - -,^  func SS in_data\[0\] hold,the optimistic view)
+	$(call refused,slow_as_FF_flat,func FF $(HANDOFF_BAD)/view_slow_as_FF.txt $(HANDOFF_BASE)/check/flat_func_FF.txt - -,^  func FF .* optimistic,the slow view as the fast one)
+	@echo "HANDOFF-LIBERTY-CHECK-TEST PASS: the check refused an optimistic view and the slow view as the fast one"
+
+handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revision) handoff-gds-check-$(revision) \
+  handoff-liberty-check-$(revision)) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
 .PHONY: handoff-lef-check-test handoff-liberty-check-test handoff-check
 .NOTPARALLEL: handoff-check
 
@@ -255,33 +308,20 @@ handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revis
 handoff-signoff-compare: $(foreach revision,$(HANDOFF_REVISIONS),handoff-signoff-compare-$(revision))
 .PHONY: handoff-signoff-compare
 
-# Two bad inputs: the slow view and references compared with the fast
-# sign-off, and a sign-off table that lost in_data[0] and holds a setup
-# slack of 400 ps on out_data[0].
-BAD_SIGNOFF_SLACKS := tests/cases/handoff/bad_signoff_slacks.sed
-HANDOFF_BASE_SIGNOFF := $(HANDOFF_BASE)/signoff
+# Two bad inputs against the sign-off's flat timing: the optimistic view,
+# and a view table that lost the arcs of in_data[0].
+BAD_VIEW_TABLE := tests/cases/handoff/lost_port.sed
 
-handoff-signoff-compare-test: $(foreach corner,SS FF,$(HANDOFF_BASE)/check/view_$(corner).txt \
-  $(HANDOFF_BASE_SIGNOFF)/own_$(corner).txt $(HANDOFF_BASE_SIGNOFF)/flat_$(corner).txt) $(HANDOFF_BASE)/brambling.sdc
-	@mkdir -p $(HANDOFF_BAD)
-	@tclsh scripts/handoff_signoff_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_BAD)/signoff_slow_as_FF.txt $(HANDOFF_BASE)/brambling.sdc \
-	  "$(HANDOFF_SIGNOFF_EXPLAINED)" FF $(HANDOFF_BASE)/check/view_SS.txt $(HANDOFF_BASE_SIGNOFF)/own_SS.txt \
-	  $(HANDOFF_BASE_SIGNOFF)/flat_SS.txt $(SIGNOFF_RUN)/timing/func/FF/sta.tsv > $(HANDOFF_BAD)/signoff_slow_as_FF.log; \
-	  test $$? -eq 1 && grep -q '^FAIL  signoff_ports' $(HANDOFF_BAD)/signoff_slow_as_FF.log \
-	  || { cat $(HANDOFF_BAD)/signoff_slow_as_FF.log; echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: the slow view passed against fast sign-off"; exit 1; }
-	@tail -1 $(HANDOFF_BAD)/signoff_slow_as_FF.log
-	sed -f $(BAD_SIGNOFF_SLACKS) $(SIGNOFF_RUN)/timing/func/SS/sta.tsv > $(HANDOFF_BAD)/sta_SS.tsv
-	@! cmp -s $(SIGNOFF_RUN)/timing/func/SS/sta.tsv $(HANDOFF_BAD)/sta_SS.tsv \
-	  || { echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: $(BAD_SIGNOFF_SLACKS) changed nothing"; exit 1; }
-	@tclsh scripts/handoff_signoff_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_BAD)/signoff_lost_port.txt $(HANDOFF_BASE)/brambling.sdc \
-	  "$(HANDOFF_SIGNOFF_EXPLAINED)" SS $(HANDOFF_BASE)/check/view_SS.txt $(HANDOFF_BASE_SIGNOFF)/own_SS.txt \
-	  $(HANDOFF_BASE_SIGNOFF)/flat_SS.txt $(HANDOFF_BAD)/sta_SS.tsv > $(HANDOFF_BAD)/signoff_lost_port.log; \
-	  test $$? -eq 1 && grep -q '^  SS in_data\[0\] setup: not timed' $(HANDOFF_BAD)/signoff_lost_port.log \
-	  && grep -q '^  SS in_data\[0\] hold: not timed' $(HANDOFF_BAD)/signoff_lost_port.log \
-	  && grep -q '^  SS out_data\[0\] setup: view' $(HANDOFF_BAD)/signoff_lost_port.log \
-	  || { cat $(HANDOFF_BAD)/signoff_lost_port.log; echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: the damaged sign-off table passed"; exit 1; }
-	@tail -1 $(HANDOFF_BAD)/signoff_lost_port.log
-	@echo "HANDOFF-SIGNOFF-COMPARE-TEST PASS: the check refused the slow view as the fast one, a lost port and a moved slack"
+handoff-signoff-compare-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
+  $(HANDOFF_BASE)/check/view_func_SS.txt $(HANDOFF_BASE)/check/flat_func_SS.txt $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
+	$(call refused,optimistic_signoff,func SS $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
+	  $(HANDOFF_BASE)/check/flat_func_SS.txt $(SIGNOFF_RUN)/timing/func/SS/sta.tsv,^  func SS out_data\[0\] setup,the optimistic view)
+	sed -f $(BAD_VIEW_TABLE) $(HANDOFF_BASE)/check/view_func_SS.txt > $(HANDOFF_BAD)/view_lost_port_func_SS.txt
+	@! cmp -s $(HANDOFF_BASE)/check/view_func_SS.txt $(HANDOFF_BAD)/view_lost_port_func_SS.txt \
+	  || { echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: $(BAD_VIEW_TABLE) changed nothing"; exit 1; }
+	$(call refused,lost_port_signoff,func SS $(HANDOFF_BAD)/view_lost_port_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
+	  $(HANDOFF_BASE)/check/flat_func_SS.txt $(SIGNOFF_RUN)/timing/func/SS/sta.tsv,^  func SS in_data\[0\]: not in the view,a view without in_data[0])
+	@echo "HANDOFF-SIGNOFF-COMPARE-TEST PASS: the check refused an optimistic view and a view without a port"
 .PHONY: handoff-signoff-compare-test
 
 # ---------------------------------------------------------------------------

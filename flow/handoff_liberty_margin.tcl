@@ -1,0 +1,154 @@
+# ===========================================================================
+# handoff_liberty_margin.tcl   Derates and margins on a timing model
+# ===========================================================================
+
+# Run with tclsh: handoff_liberty_margin.tcl RAW_LIB SDC MODE CORNER
+# OUT_LIB.
+#
+# The layout tool's model holds the SDC's derates in its setup, hold and
+# clock tree arcs, but writes the clock to output delays without them, so
+# that they read about 5% short of flat timing at either end. The late
+# tables are scaled by the SDC's late derate and the early ones, which
+# stand in the groups with an sdf_cond, by its early derate.
+#
+# A model may be pessimistic but never optimistic. What is left after the
+# derates is added as a margin to each kind of arc, so that no port of
+# the view is more than 1 ps optimistic against the sign-off's flat
+# timing of the same layout (make handoff-signoff-compare).
+
+lassign $argv raw_name sdc_name mode corner out_name
+
+# ---------------------------------------------------------------------------
+# Margins
+# ---------------------------------------------------------------------------
+
+# Margins in ps, the largest optimism of any port of the base and the ECO
+# revision before margins, against the sign-off's timing and against the
+# layout tool's own flat timing of the same parasitics, rounded up (run
+# 007, section 2). The model presents each input as a lumped pin
+# capacitance behind its characterized arc, where flat timing drives the
+# routed net, and the two timers differ by a few ps on some paths. Input
+# hold arcs are the most exposed, because their data paths are short.
+#
+#   mode     corner  setup  hold  late  early
+set margins {
+  func     SS       1      7     2     1
+  func     TT       1      6     1     1
+  func     FF       1      5     1     1
+  shift    SS       5      7     2     4
+  shift    TT       3      6     1     3
+  shift    FF       3      5     0     3
+  capture  SS       5      7     2     4
+  capture  TT       3      6     1     3
+  capture  FF       3      5     0     3
+}
+
+set found 0
+foreach {row_mode row_corner setup hold late early} $margins {
+  if {$row_mode eq $mode && $row_corner eq $corner} {
+    set margin [dict create setup $setup hold $hold late $late early $early]
+    set found 1
+  }
+}
+if {!$found} {
+  puts stderr "handoff_liberty_margin: no margins for mode $mode at $corner"
+  exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Derates of the SDC
+# ---------------------------------------------------------------------------
+
+set sdc [open $sdc_name]
+set derate {}
+while {[gets $sdc line] >= 0} {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind value]} {
+    dict set derate $side $kind $value
+  }
+}
+close $sdc
+foreach side {early late} {
+  foreach kind {cell net} {
+    if {![dict exists $derate $side $kind]} {
+      puts stderr "handoff_liberty_margin: no global -$side -${kind}_delay derate in $sdc_name"
+      exit 1
+    }
+  }
+  # One factor covers the whole path only while cells and nets agree.
+  if {[dict get $derate $side cell] != [dict get $derate $side net]} {
+    puts stderr "handoff_liberty_margin: -$side cell and net derates differ in $sdc_name"
+    exit 1
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+# Every number between quotes times factor, plus offset
+proc adjust_values {line factor offset} {
+  set adjusted ""
+  set rest $line
+  while {[regexp -indices {\"([^\"]*)\"} $rest -> inner]} {
+    lassign $inner first last
+    set numbers [split [string range $rest $first $last] ,]
+    append adjusted [string range $rest 0 [expr {$first - 1}]]
+    append adjusted [join [lmap number $numbers {format %.2f [expr {$number * $factor + $offset}]}] ,]
+    set rest [string range $rest [expr {$last + 1}] end]
+  }
+  return "$adjusted$rest"
+}
+
+set raw [open $raw_name]
+set out [open $out_name w]
+set type ""
+set early 0
+set adjusting 0
+set counts [dict create setup 0 hold 0 late 0 early 0]
+while {[gets $raw line] >= 0} {
+  if {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+    set type ""
+    set early 0
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+    set early 1
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(} $line]} {
+    set kind ""
+    switch -glob $type {
+      setup_* {set kind setup; set factor 1.0; set offset [dict get $margin setup]}
+      hold_*  {set kind hold;  set factor 1.0; set offset [dict get $margin hold]}
+      rising_edge - falling_edge {
+        if {$early} {
+          set kind early
+          set factor [dict get $derate early cell]
+          set offset [expr {-[dict get $margin early]}]
+        } else {
+          set kind late
+          set factor [dict get $derate late cell]
+          set offset [dict get $margin late]
+        }
+      }
+    }
+    if {$kind ne ""} {
+      set adjusting 1
+      dict incr counts $kind
+    }
+  } elseif {$adjusting && [regexp {^\s*\}} $line]} {
+    set adjusting 0
+  } elseif {$adjusting} {
+    set line [adjust_values $line $factor $offset]
+  }
+  puts $out $line
+}
+close $raw
+close $out
+
+dict for {kind count} $counts {
+  if {$count == 0} {
+    puts stderr "handoff_liberty_margin: no $kind table in $raw_name"
+    exit 1
+  }
+}
+puts [format "%s %s: %s tables; derates %s late, %s early; margins %s ps" $mode $corner \
+  [join [lmap {kind count} $counts {string cat "$count $kind"}] ", "] [dict get $derate late cell] [dict get $derate early cell] \
+  [join [lmap {kind value} $margin {string cat "$value $kind"}] ", "]]

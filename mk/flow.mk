@@ -48,7 +48,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 # $(call stamp,STAGE,FILES,WORDS)
 define stamp
-$(STAMPS)/$(1).sha: FORCE $(filter %.sha,$(2))
+$(STAMPS)/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi

@@ -427,6 +427,8 @@ package brambling_runs;
       int          crossing_end;
       logic [7:0]  generic_kinds [5] = '{8'd135, 8'd139, 8'd140, 8'd253, 8'd254};
       logic [7:0]  generic_maps [5]  = '{8'h20, 8'h40, 8'h40, 8'h80, 8'h80};
+      logic [7:0]  ah_lengths [4]    = '{8'd2, 8'd6, 8'd10, 8'd14};
+      logic [7:0]  ah_uppers [4]     = '{8'd6, 8'd59, 8'd17, 8'd59};
       h = new();
 
       // Every type as the first header
@@ -600,6 +602,23 @@ package brambling_runs;
         h.clear(); h.padded_options(8'd60, 8'(i)); h.upper(8'($urandom_range(255)));
         directed(h, $urandom_range(256, 40), NO_GOLDEN, NO_GOLDEN, "random upper layer");
       end
+
+      // AH entered at slot 7 of beat 1 or 2, with bit 1 of its length byte
+      // set so that it ends at an odd slot. A head cut in its last eight
+      // bytes stops on the AH, and a long one enters the next header after
+      // a whole beat.
+      for (int beat = 1; beat <= 2; beat++)
+        foreach (ah_lengths[i]) begin
+          h.clear(); h.padded_options(8'd60, 8'(8 * beat + 1)); h.ah(ah_lengths[i]); h.upper(ah_uppers[i]);
+          for (length = h.position - 8; length < h.position; length++)
+            if (length > 64 * beat + 64)
+              directed_both(h, length, verdict_of(1, 7, 51, 0, 8'h12), "cut in an AH entered at slot 7", 0, 1);
+        end
+      for (int i = 0; i < 2; i++) begin
+        h.clear(); h.padded_options(8'd60, 8'd9); h.ah(8'(18 + 4 * i)); h.upper(8'd6);
+        directed_both(h, 256, verdict_of(0, 0, 6, 8'(200 + 16 * i), 8'h12), "AH from slot 7 over a beat", 0, 1);
+        directed_both(h, 230, verdict_of(0, 0, 6, 8'(200 + 16 * i), 8'h12), "AH from slot 7 over a beat", 0, 1);
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -749,6 +768,44 @@ package brambling_runs;
         random_chain(h, 1'b1);
         directed(h, choose_length(h), NO_GOLDEN, NO_GOLDEN, "random options");
       end
+
+      // Limit in lanes 10 to 21 of beats 1 to 3, after four options and an
+      // overrun or a second hop-by-hop header at lane 8 of the same beat
+      for (int beat = 1; beat <= 3; beat++)
+        for (int lane = 10; lane < 22; lane++)
+          for (int kind = 0; kind < 2; kind++)
+            limit_after_header(h, beat, lane, kind == 0);
+
+      // Type byte in lane 63 of a destination header that starts at lane 0,
+      // its length byte in the next beat
+      for (int beat = 1; beat <= 2; beat++)
+        for (int data_length = 1; data_length <= 6; data_length++) begin
+          h.clear();
+          h.padded_options(8'd0, 8'(8 * beat - 6));
+          fill = 0;
+          h.options(8'd60, 8'd10, {h.padn(61), data_piece(8'h05, data_length + 2), h.option(8'h3F, 0)});
+          h.upper(8'd6);
+          directed(h, 64 * beat + 100, verdict_of(0, 0, 6, 8'(64 * beat + 88), 8'h03),
+                   verdict_of(2, 1, 6, 8'(64 * beat + 88), 8'h03), "lane 63 type byte of a header at lane 0", 0, 2);
+        end
+    endfunction
+
+    // Four options in lanes 0 to 7 of the beat, the last of them overrunning
+    // its header at lane 8 when overrun is set, then a destination header, or
+    // a hop-by-hop header when not. The fifth option follows at the given
+    // lane, so the cause at lane 8 comes first.
+    function void limit_after_header(input head_builder h, input int beat, input int lane, input logic overrun);
+      int start;
+      start = 64 * beat + 8;
+      h.clear();
+      h.options(8'd0, 8'(8 * beat - 5), {h.padn(64 * beat - 42), short_options(3, 8'h05), 8'h0B,
+                                        overrun ? 8'd4 : 8'd0});
+      h.options(overrun ? 8'd60 : 8'd0, 8'd1, {h.padding(lane - 10), h.option(8'h0D, 0)});
+      h.upper(8'd6);
+      if (overrun)
+        directed_both(h, start + 32, verdict_of(1, 4, 6, 8'(start + 16), 8'h03), "limit after an overrun", 0, 1);
+      else
+        directed_both(h, start + 32, verdict_of(1, 6, 6, 8'(start + 16), 8'h01), "limit after hop-by-hop", 0, 1);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1067,6 +1124,32 @@ package brambling_runs;
       pairs.shuffle();
       for (int i = 0; i + 1 < pairs.size(); i += 2)
         network_head(h, pairs[i], pairs[i + 1]);
+
+      // One step from each lane of slots 4 to 7 onto a Pad1 in lane 63,
+      // entered there or from a lane of slots 2 and 3
+      for (int lane = 32; lane < 63; lane++) begin
+        pad1_exit_head(h, lane, lane);
+        pad1_exit_head(h, 31 - lane % 16, lane);
+      end
+    endfunction
+
+    // A walk that enters beat 1 at lane entry, steps to lane stop and from
+    // there to a Pad1 in lane 63. The trap option of profile 1 opens beat 2,
+    // so a walk that resumes at any other lane of beat 2 misses it.
+    function void pad1_exit_head(input head_builder h, input int entry, input int stop);
+      byte_list_t body;
+      byte_list_t piece;
+      h.clear();
+      body = head_builder::padn(22 + entry);
+      if (stop > entry) begin
+        piece = step_piece(stop - entry, 1'b0);
+        body  = {body, piece};
+      end
+      piece = step_piece(63 - stop, $urandom_range(1) == 0);
+      body  = {body, piece, head_builder::pad1(), head_builder::option(8'h3F, 0)};
+      h.options(8'd0, 8'd16, body);
+      h.upper(8'd6);
+      directed(h, 192, verdict_of(0, 0, 6, 176, 8'h01), verdict_of(2, 1, 6, 176, 8'h01), "Pad1 in lane 63", 0, 1);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1192,6 +1275,26 @@ package brambling_runs;
       return (draw < 98) ? 8'h3E : 8'h3F;
     endfunction
 
+    // Two permitted options in slot 2 of beat 1, then PadN to lane entry and
+    // steps to lane 55, whose option or Pad1 leads to the trap option of
+    // profile 1 at lane target. Option data holds the decoy.
+    function void slot7_entry_head(input head_builder h, input int entry, input int target);
+      byte_list_t body;
+      byte_list_t piece;
+      h.clear();
+      body = {head_builder::padn(42), data_piece(permitted_kind(), 2), data_piece(permitted_kind(), 2),
+              head_builder::padn(entry - 24)};
+      if (entry < 55) begin
+        piece = step_piece(55 - entry, 1'b0);
+        body  = {body, piece};
+      end
+      piece = (target == 56) ? head_builder::pad1() : data_piece(permitted_kind(), target - 55);
+      body  = {body, piece, head_builder::option(8'h3F, 0)};
+      h.options(8'd0, 8'd11, body);
+      h.upper(8'd6);
+      directed(h, 150, verdict_of(0, 0, 6, 136, 8'h01), verdict_of(2, 1, 6, 136, 8'h01), "option at lane 55", 0, 1);
+    endfunction
+
     // Every entry lane of beat 1 twelve times and the area start in beat 0,
     // with each kind of data fill, dense or sparse after the entry pair, then
     // areas of random bytes from every entry lane of beat 1, whose verdicts
@@ -1215,6 +1318,14 @@ package brambling_runs;
         h.options(8'd0, 8'd10, body);
         h.upper(8'd6);
         directed(h, 128, NO_GOLDEN, NO_GOLDEN, "random walk through a beat", 0, 1);
+      end
+
+      // From each entry lane of slot 4 or later to an option at lane 55,
+      // whose exit lands on each lane of slot 7
+      fill = 0;
+      for (int entry = 32; entry < 56; entry++) begin
+        for (int target = 56; target < 64; target++)
+          slot7_entry_head(h, entry, target);
       end
     endfunction
 

@@ -283,8 +283,8 @@ $(HANDOFF_BAD)/view_slow_as_FF.txt: $(HANDOFF_BASE)/brambling_func_SS.lib $(HAND
 	  PORT_VIEW=$< PORT_NETLIST=$(HANDOFF_BASE)/brambling.v PORT_SDC=$(HANDOFF_BASE)/brambling.sdc PORT_OUT=$@ \
 	  $(OPENROAD_RUN) scripts/handoff_port_arcs.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
 
-# $(call refused,NAME,MODE CORNER VIEW FLAT OWN STA,PATTERN,WHAT)
-define refused
+# $(call view_refused,NAME,MODE CORNER VIEW FLAT OWN STA,PATTERN,WHAT)
+define view_refused
 @tclsh scripts/handoff_view_check.tcl $(HANDOFF_LIMIT_PS) $(HANDOFF_NOTE_PS) $(HANDOFF_BAD)/$(1).txt $(2) \
   > $(HANDOFF_BAD)/$(1).log; status=$$?; \
   test $$status -eq 1 && grep -q '^FAIL  view_ports' $(HANDOFF_BAD)/$(1).log && grep -q '$(3)' $(HANDOFF_BAD)/$(1).log \
@@ -294,8 +294,8 @@ endef
 
 handoff-liberty-check-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BAD)/view_slow_as_FF.txt \
   $(HANDOFF_BASE)/check/flat_func_SS.txt $(HANDOFF_BASE)/check/flat_func_FF.txt
-	$(call refused,optimistic_flat,func SS $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/check/flat_func_SS.txt - -,^  func SS in_data\[0\] hold,the optimistic view)
-	$(call refused,slow_as_FF_flat,func FF $(HANDOFF_BAD)/view_slow_as_FF.txt $(HANDOFF_BASE)/check/flat_func_FF.txt - -,^  func FF .* optimistic,the slow view as the fast one)
+	$(call view_refused,optimistic_flat,func SS $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/check/flat_func_SS.txt - -,^  func SS in_data\[0\] hold,the optimistic view)
+	$(call view_refused,slow_as_FF_flat,func FF $(HANDOFF_BAD)/view_slow_as_FF.txt $(HANDOFF_BASE)/check/flat_func_FF.txt - -,^  func FF .* optimistic,the slow view as the fast one)
 	@echo "HANDOFF-LIBERTY-CHECK-TEST PASS: the check refused an optimistic view and the slow view as the fast one"
 
 handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revision) handoff-gds-check-$(revision) \
@@ -314,12 +314,12 @@ BAD_VIEW_TABLE := tests/cases/handoff/lost_port.sed
 
 handoff-signoff-compare-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
   $(HANDOFF_BASE)/check/view_func_SS.txt $(HANDOFF_BASE)/check/flat_func_SS.txt $(SIGNOFF_RUN)/timing/func/SS/sta.tsv
-	$(call refused,optimistic_signoff,func SS $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
+	$(call view_refused,optimistic_signoff,func SS $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
 	  $(HANDOFF_BASE)/check/flat_func_SS.txt $(SIGNOFF_RUN)/timing/func/SS/sta.tsv,^  func SS out_data\[0\] setup,the optimistic view)
 	sed -f $(BAD_VIEW_TABLE) $(HANDOFF_BASE)/check/view_func_SS.txt > $(HANDOFF_BAD)/view_lost_port_func_SS.txt
 	@! cmp -s $(HANDOFF_BASE)/check/view_func_SS.txt $(HANDOFF_BAD)/view_lost_port_func_SS.txt \
 	  || { echo "HANDOFF-SIGNOFF-COMPARE-TEST FAIL: $(BAD_VIEW_TABLE) changed nothing"; exit 1; }
-	$(call refused,lost_port_signoff,func SS $(HANDOFF_BAD)/view_lost_port_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
+	$(call view_refused,lost_port_signoff,func SS $(HANDOFF_BAD)/view_lost_port_func_SS.txt $(HANDOFF_BASE)/signoff/flat_func_SS.txt \
 	  $(HANDOFF_BASE)/check/flat_func_SS.txt $(SIGNOFF_RUN)/timing/func/SS/sta.tsv,^  func SS in_data\[0\]: not in the view,a view without in_data[0])
 	@echo "HANDOFF-SIGNOFF-COMPARE-TEST PASS: the check refused an optimistic view and a view without a port"
 .PHONY: handoff-signoff-compare-test

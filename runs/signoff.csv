@@ -9,13 +9,13 @@ brambling,cell_area_um2,12577.5
 brambling,core_area_um2,32895.5
 brambling,die_area_um2,33732.4
 brambling,excepted_endpoints,0
-brambling,exceptions,6
+brambling,exceptions,9
 brambling,hold_slack_ns,0.005355
 brambling,period_ns,0.84
 brambling,power_mw,175.626
 brambling,setup_slack_ns,0.022899
 brambling,synth_cells,67452
-brambling,timed_endpoints,64258
+brambling,timed_endpoints,96387
 brambling,wire_length_um,731971
 brambling_eco,bench_beat_rate_gbps,609.52
 brambling_eco,bench_cycles,4416
@@ -28,11 +28,11 @@ brambling_eco,core_area_um2,32895.5
 brambling_eco,die_area_um2,33732.4
 brambling_eco,eco_cells_added_or_moved,167
 brambling_eco,excepted_endpoints,0
-brambling_eco,exceptions,6
+brambling_eco,exceptions,9
 brambling_eco,hold_slack_ns,0.003894
 brambling_eco,period_ns,0.84
 brambling_eco,power_mw,175.727
 brambling_eco,setup_slack_ns,0.021734
 brambling_eco,synth_cells,66491
-brambling_eco,timed_endpoints,64334
+brambling_eco,timed_endpoints,96501
 brambling_eco,wire_length_um,739365

@@ -233,6 +233,9 @@ endef
 .SECONDEXPANSION:
 $(foreach revision,$(HANDOFF_KNOWN),$(eval $(call handoff_rules,$(revision))))
 
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff
+
 # ---------------------------------------------------------------------------
 # Tests of the checks on the base revision
 # ---------------------------------------------------------------------------

@@ -360,3 +360,249 @@ table.
      - Bits 5 and 4 of ``held_reason`` and the verdict keep their base D
        nets.
      - The ECO cell count and the equivalence check.
+
+5 Review of release 1.0
+=======================
+
+Release 1.0 (run 006) was read as a chip team reads a block before it
+takes it. The faults found and their fixes in release 1.1 are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - The views' input hold arcs were up to 9.4 ps optimistic against the
+       sign-off's timing at SS (run 004), and only 13 of the 1,157 ports
+       were compared. Measured on every port in run 007, the release 1.0
+       method left input hold arcs up to 13.7 ps optimistic, because the
+       layout tool's extraction lumps coupling capacitance to ground.
+     - The views are written from an OpenROAD extraction equal to the
+       sign-off's, and the remaining difference of each kind of arc is
+       added as an explicit margin with its cause
+       (``flow/handoff_liberty_margin.tcl``). Every port, check and edge
+       of every view is compared with the sign-off's flat timing and may
+       be at most 1 ps optimistic.
+     - ``make handoff-signoff-compare``, ``make handoff-check``, and their
+       tests on an optimistic view (``tests/cases/handoff/``), run 007.
+   * - H2
+     - medium
+     - The views modelled ``func`` only, so the top could not time scan
+       shift into ``scan_in`` and out of ``scan_out`` on ``scan_clk``.
+     - Views of ``shift`` and ``capture`` at SS, TT and FF for both
+       revisions, checked as in H1, and the neighbours' constraints for
+       all three modes. The integration notes, section 3.1, give the view
+       for each mode of the top.
+     - ``make handoff-signoff-compare``, run 007.
+   * - H3
+     - medium
+     - Run 004 compared the LEF abstract with the DEF only, not with the
+       GDS.
+     - Each pin rectangle of the abstract, its label and the outline are
+       compared with the GDS of each revision, with the layer numbers of
+       the kit's layer map.
+     - ``make handoff-check`` (``handoff-gds-check-*`` and its test on a
+       moved pin, a missing label and a taller outline), run 007.
+   * - H4
+     - medium
+     - ``test=scan_clock`` runs the function on ``scan_clk`` with
+       ``scan_en`` low, the capture cycle of every scan pattern, and no
+       constraint timed that state.
+     - The mode ``capture`` (``constraints/brambling_capture.sdc``) is in
+       both sign-off configurations. Its hold slack equals that of
+       ``func`` at every one of 32,129 hold endpoints at SS, TT and FF, so
+       the layout needs no repair of its own (implementation plan,
+       section 6.1).
+     - The sign-off of both revisions, run 007.
+   * - H5.1
+     - medium
+     - ``option_network.sv:53``, ``pair_value[631]`` (lane 63, bit 1)
+       inverted in ``{10{take}} & choices[lane]`` of ``quad_value``,
+       survivor 1 of ``--seed 3``. A walk that steps from a lane of slots
+       4 and 5 onto a Pad1 in lane 63 resumed at lane 2 of the next beat
+       instead of lane 0. No run had a Pad1 in lane 63 reached in one step
+       from slots 4 to 7.
+     - ``test=walks`` steps onto a Pad1 in lane 63 of beat 1 from every
+       lane 32 to 62, entered there or from a lane of slots 2 and 3. The
+       trap option of profile 1 opens beat 2, so a walk that resumes at
+       any other lane misses it.
+     - ``test=walks``; mutant draw ``--seed 3``.
+   * - H5.2
+     - medium
+     - ``chain_decoder.sv:472``, ``res_exit_pos_d[210]`` (bit 3 of the
+       exit position of an AH entered at slot 7) stuck at 0, survivor 5 of
+       ``--seed 3``. A head cut in the last eight bytes of such an AH
+       whose length byte has bit 1 set (a 129-byte head with an AH of
+       length byte 2 at byte 120) was reported with the type of the
+       header after the AH instead of 51, and an AH of length byte 18 at
+       byte 120 put the next header at byte 192 instead of 200. No run cut
+       a head there.
+     - ``test=chain`` cuts heads at every length in the last eight bytes
+       of an AH entered at slot 7 of beat 1 or 2, with length bytes 2, 6,
+       10 and 14, and runs AHs of length bytes 18 and 22 from byte 120
+       over beat 2.
+     - ``test=chain``; mutant draw ``--seed 3``.
+   * - H5.3
+     - medium
+     - ``option_selector.sv:46``, bit 4 of the lane number of the option
+       limit stuck at 0 after lane 17, survivor 21 of ``--seed 3``. A
+       fifth option at lane 16 or 17 of a beat was placed 16 bytes early,
+       before an overrun or a second hop-by-hop header at lane 8 of the
+       same beat, and trapped with reason 9 instead of dropping with
+       reason 4 or 6. No run had the option limit and a header cause in
+       one beat.
+     - ``test=options`` puts four options in lanes 0 to 7 of beats 1 to
+       3, an overrun or a hop-by-hop header at lane 8, and the fifth
+       option at each lane from 10 to 21.
+     - ``test=options``; mutant draw ``--seed 3``.
+   * - H5.4
+     - medium
+     - ``option_walk.sv:45``, ``code_rank5[387]`` (exit code of lane 55,
+       bit 2) stuck at 0 in its comparison with lane 58, survivor 31 of
+       ``--seed 3``. An option at lane 55 whose walk goes on at lane 62
+       also entered lane 58 of slot 7, so a byte of its data was looked up
+       as an option.
+     - ``test=slots`` walks from every entry lane 32 to 55 to an option or
+       Pad1 at lane 55 that leads to each lane 56 to 63. The trap option
+       of profile 1 stands there, and the option data holds the drop type
+       of profile 1.
+     - ``test=slots``; mutant draw ``--seed 3``.
+   * - H5.5
+     - medium
+     - ``option_carry.sv:71``, ``exit_pending[2]`` stuck at 0 in
+       ``restart_select[slot] & exit_pending[8 * slot + 2]``, control
+       survivor 94 of ``--seed 3``. The walk of an options header that
+       starts at lane 0 of a beat and stops on a type byte in lane 63
+       resumed at lane 1 of the next beat instead of after the option.
+       No run had a type byte in lane 63 in a header that starts at a
+       beat boundary.
+     - ``test=options`` has destination headers at bytes 64 and 128 with a
+       type byte in lane 63 and data lengths 1 to 6, the data bytes
+       holding the drop type of profile 1 and the trap option after them.
+     - ``test=options``; mutant draw ``--seed 3``.
+   * - H5.6
+     - low
+     - ``option_selector.sv:37``, ``low[m] || high[m]`` stuck at 0 as the
+       first input of the term ``low[1] && high[3]`` of one count of
+       ``partial``, survivor 0 of ``--seed 3``.
+     - None, the mutant is equivalent at the ports. The term differs only
+       when three checked option starts lie in the four lanes of one
+       window of the first three prefix levels. A checked option is two
+       bytes long at least, so no legal head has two checked starts in
+       adjacent lanes.
+     - The reason given here. The mutant stays a survivor of the draw.
+   * - H5.7
+     - low
+     - ``verdict_merge.sv:279`` (282 in the ECO revision),
+       ``any_option & option_before[LATER_UPPER]`` stuck at 0 in
+       ``win_upper``, survivor 24 of ``--seed 3``.
+     - None, the mutant is equivalent at the ports. Every option start
+       lies in an options header of the chain, before the upper-layer
+       stop header, so an option cause always precedes an upper-layer
+       cause of its beat. When the option loses, it loses to an overrun,
+       chain or routing cause that also precedes the upper layer and is
+       taken ahead of ``win_upper``.
+     - The reason given here. The mutant stays a survivor of the draw.
+   * - H5.8
+     - low
+     - ``verdict_merge.sv:257`` (260 in the ECO revision), ``upper_hit``
+       stuck at 0 in ``~upper_hit`` of ``win_option``, control survivor 95
+       of ``--seed 3``.
+     - None, the mutant is equivalent at the ports.
+       ``option_before[LATER_UPPER]`` is 1 whenever an option and an
+       upper-layer cause hit in one beat, for the reason of H5.7, so the
+       term is 1 with or without ``upper_hit``.
+     - The reason given here. The mutant stays a survivor of the draw.
+   * - H5.9
+     - low
+     - ``option_selector.sv:37``, ``low[m] || high[m]`` inverted as the
+       first input of the term ``low[1] && high[2]`` at lane 45 of the
+       second prefix level, survivor 6 of ``--seed 2``.
+     - None, the mutant is equivalent at the ports. The term is 0 in both
+       forms unless lanes 44 and 45 both hold checked option starts,
+       which no legal head has (H5.6).
+     - The reason given here. The mutant stays a survivor of the draw.
+   * - H5.10
+     - low
+     - ``chain_decoder.sv:468``, ``decode3[526]`` (the class stop bit of a
+       fragment at slot 5) stuck at 1 in
+       ``jump_full[state] & stop_column[bit_index]``, survivor 22 of
+       ``--seed 2``.
+     - None, the mutant is equivalent at the ports. A walk that ends on a
+       fragment at slot 5 stops there for another reason already (beyond
+       the head, short, payload, or an end exactly at *L*). The class bit
+       adds nothing to the stop, which is taken or cleared for a header
+       beyond *L* anyway, and it can only request an upper-layer lookup
+       when the last header is of class upper, which a fragment is not.
+     - The reason given here. The mutant stays a survivor of the draw.
+   * - H5.11
+     - medium
+     - ``option_walk.sv:58``, ``slot6_entry_next[109]`` stuck at 0 in
+       ``boundary8_hit_next``, survivor 31 of ``--seed 4`` (32 in the ECO
+       revision). A walk that stands at lane 45 after slot 3 and enters
+       slot 6 at lane 53 no longer landed on the beat end, so an options
+       area that ends exactly at byte 128 was dropped with reason 4 at
+       byte 128. The walks of ``test=slots`` have this shape, but they meet
+       the trap option of profile 1 before the beat end.
+     - ``test=options`` walks PadN options from lane 45 of beat 1 over lane
+       53 to an options area that ends at byte 128, added after the first
+       draw with seed 4.
+     - ``test=options``; mutant draw ``--seed 4``.
+   * - H5.12
+     - medium
+     - ``option_carry.sv:102``, bit 6 of ``wrapped_position`` stuck at 0 in
+       the arm for ``wrap_entry`` 18, control survivor 109 of ``--seed 4``
+       in both revisions. A type byte in lane 63 with length byte 17 puts
+       the option at lane 18 of the next beat. When that option runs over
+       the whole of the beat after it, the walk resumed 64 bytes early and
+       took a byte of the skipped beat as a type byte. The heads with a
+       type byte in lane 63 had other length bytes, or shorter options.
+     - ``test=options`` has a type byte in lane 63 of beat 0 with length
+       byte 17 and an option at lane 18 of beat 1 that runs to byte 192,
+       with a drop type and an overrunning length at bytes 128 and 129,
+       added after the first draw with seed 4.
+     - ``test=options``; mutant draw ``--seed 4``.
+   * - H5.13
+     - low
+     - ``chain_carry.sv:229``, ``pick_next[5]`` stuck at 0 in
+       ``carry_stop_entry_d``, survivor 34 of ``--seed 4`` (36 in the ECO
+       revision).
+     - None, the mutant is taken as equivalent at the ports, by reasoning
+       and not by proof. A No Next Header that the chain carries into the
+       next beat loses its stop entry there. That beat then has neither an
+       entry nor a stop entry, so the carry stays live at the header's
+       position with next type 59 and visits no header in a later beat.
+       On the head's last beat the tail takes the stop instead, with
+       protocol 59, offset 0 and the same end cause. The header map is
+       unchanged because No Next Header sets no bit of it, and no routing,
+       chain or upper-layer cause can arise without a visit. The
+       upper-layer type and position differ, but they reach only the
+       protocol table's address while its read is off.
+     - The reason given here. A scratch run of 31 directed heads (No Next
+       Header carried into a middle, last or past-*L* beat, and after a
+       second hop-by-hop header, under three profiles) and of
+       ``test=random`` with seeds 3 to 8 passed with the mutant in. The
+       mutant stays a survivor of the draw.
+   * - H5.14
+     - low
+     - ``verdict_merge.sv:284`` of the ECO revision, ``chain_hit &
+       order11.chain_first`` stuck at 0 in ``win_upper``, survivor 26 of
+       ``--seed 4`` in the ECO revision.
+     - None, the mutant is equivalent at the ports. The term counts only
+       when a chain cause precedes an upper-layer cause of the same beat,
+       so the upper-layer cause is not the first. The order bits compare
+       the positions of one beat, and with the tie rule they make one
+       total order, so the first cause's own term wins ahead of
+       ``win_upper``. A SAT proof of ``verdict_merge`` against the mutant,
+       with ranks 10 and 11 cut and ``order11`` assumed to hold the same
+       beat's comparisons while its side is valid, found the verdict and
+       the held values equal. The same term stuck at 1 failed the proof.
+     - The reason given here. The proof was a scratch run and is not in
+       the repository. The mutant stays a survivor of the draw.

@@ -788,6 +788,16 @@ package brambling_runs;
           directed(h, 64 * beat + 100, verdict_of(0, 0, 6, 8'(64 * beat + 88), 8'h03),
                    verdict_of(2, 1, 6, 8'(64 * beat + 88), 8'h03), "lane 63 type byte of a header at lane 0", 0, 2);
         end
+
+      // Walk from lane 45 over lane 53 to an area end at the beat end
+      h.clear(); h.options(8'd0, 8'd10, {h.padn(67), h.padn(8), h.padn(11)}); h.upper(8'd6);
+      directed_both(h, 150, verdict_of(0, 0, 6, 128, 8'h01), "PadN from lane 45 over 53 to the end at 128");
+
+      // Type byte in lane 63 and length byte 17, so the option at lane 18 of
+      // beat 1 runs over the whole of beat 2
+      h.clear(); h.options(8'd0, 8'd25, {h.padn(21), h.padn(19), h.padn(110), h.padn(56)});
+      h.put(128, 8'h3E); h.put(129, 8'd200); h.upper(8'd6);
+      directed_both(h, 256, verdict_of(0, 0, 6, 248, 8'h01), "lane 63 type byte, length byte 17, over beat 2");
     endfunction
 
     // Four options in lanes 0 to 7 of the beat, the last of them overrunning

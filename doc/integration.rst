@@ -12,9 +12,10 @@ port, and the chip holds 16 of them. Each is one flat ASAP7 hard block of
 by ``clk`` at 0.840 ns (1.19 GHz). Its ports and behaviour are given in the
 Brambling-EHP interface specification, and its floorplan, clocks and grid
 in the Brambling-EHP implementation plan. Every figure names its run. Run
-3d is the sign-off of the base revision at commit ``5057927``, and run 004
-wrote the hand-off views from its layout (``make handoff``: GDS, LEF,
-netlist, SDC, and Liberty and SPEF at SS, TT and FF).
+3d is the sign-off of the base revision at commit ``5057927``, and run 007
+is release 1.1, whose layouts give the figures of runs 3d and 5c and whose
+``make handoff`` wrote the views of these notes: GDS, LEF, netlist, SPEF,
+the neighbours' SDC, and a Liberty view of each mode at SS, TT and FF.
 
 1 Outline and pins
 ==================
@@ -42,6 +43,18 @@ position, layer and lane of every pin are listed in ``doc/pin_order``,
 which ``make pin-order`` writes from the final database and the abstract
 check compared pin by pin with the DEF (1,157 pins, run 004).
 
+The abstract of each revision is also compared with its own GDS
+(``make handoff-check``). Every pin rectangle of the abstract, ``VDD`` and
+``VSS`` included, must stand as a pin shape of the same layer and
+coordinates in the GDS's top cell, and every pin shape and label of the
+GDS must belong to a pin of the abstract. Each port must carry a text
+label of its name on one of its pin shapes, and the abstract's size must
+equal the GDS's die area, with both origins at the die's lower left
+corner. The layer numbers are read from the kit's KLayout technology file,
+which the GDS merge also reads. Both revisions matched in run 007: 1,243
+pin shapes (1,157 on M5, 38 on M8 and 48 on M9) and 1,161 labels, and an
+outline of 259.74 by 129.87 um.
+
 Signals inside the block use M1 to M7, and the abstract blocks these layers
 with the block's own shapes (19,525 of them). It has no blockage on M8 or
 M9, which carry only the supply pins (section 6). The specification gives
@@ -52,10 +65,10 @@ layer, although the abstract leaves the space between the straps open.
 ========
 
 ``clk`` runs at 0.840 ns (1.19 GHz) in the ``func`` mode and ``scan_clk``
-at 4.000 ns (250 MHz) in the ``shift`` mode. The two are asynchronous and
-meet in one clock mux at the south pins, selected by ``scan_mode``, and no
-register crosses between them. In the views of run 004 the ``clk`` pin
-presents 1.70, 1.79 and 1.93 fF at SS, TT and FF.
+at 4.000 ns (250 MHz) in the ``shift`` and ``capture`` modes. The two are
+asynchronous and meet in one clock mux at the south pins, selected by
+``scan_mode``, and no register crosses between them. In the views of run
+007 the ``clk`` pin presents 1.69, 1.78 and 1.92 fF at SS, TT and FF.
 
 The insertion delay from the ``clk`` pin is given in the following table.
 It was measured for these notes on the base's final database (whose DEF
@@ -83,29 +96,31 @@ SS (limit 42 ps) and a clock pin slew of at most 32.0 ps at TT (limit
 The top must balance this delay. The block's budgets count from the mean
 arrival at its port registers, so the edge must reach the ``clk`` pin
 earlier than the neighbours' registers by about the insertion delay. The
-range of that advance is given in the following table, from the views'
-arcs of the 13 ports that run 004 compared with flat timing: the largest
-input hold arc and the smallest early clock to output, each with 10 ps of
-hold uncertainty. With minimum delays of 0 ps both ends are hold checks,
-and setup leaves more room.
+range of that advance is given in the following table, from the ``func``
+views of the base at every port (run 007). The least advance is the
+largest input hold arc and the most is the smallest early clock to output,
+each with the 10 ps of hold uncertainty, the views' margins and the
+sign-off's ``BUFx2_ASAP7_75t_R`` driving the ``clk`` pin. With minimum
+delays of 0 ps both ends are hold checks, and setup leaves more room. The
+ECO revision's views are within 0.5 ps of these.
 
-======  ==========================  ===========================  ==============
-Corner  Least advance (input hold)  Most advance (output hold)   Port reg. mean
-======  ==========================  ===========================  ==============
-SS      231.4 + 10 = 241.4 ps       393.6 - 10 = 383.6 ps        316.7 ps
-TT      182.3 + 10 = 192.3 ps       286.9 - 10 = 276.9 ps        234.0 ps
-FF      154.4 + 10 = 164.4 ps       225.3 - 10 = 215.3 ps        186.9 ps
-======  ==========================  ===========================  ==============
+======  ===========================  ===============================  ==============
+Corner  Least advance (input hold)   Most advance (output hold)       Port reg. mean
+======  ===========================  ===============================  ==============
+SS      258.4 ps (``scan_in[4]``)    387.0 ps (``out_handle[9]``)     316.7 ps
+TT      198.9 ps (``in_start``)      278.3 ps (``out_handle[9]``)     234.0 ps
+FF      167.2 ps (``scan_in[4]``)    216.2 ps (``out_handle[9]``)     186.9 ps
+======  ===========================  ===============================  ==============
 
-Without an advance, ``out_data[511]`` at SS (482.9 ps from the clock pin)
-and the 380 ps output budget exceed the 815 ps that the period leaves after
-uncertainty. The other 1,144 ports were not compared in this way.
+Without an advance, ``out_data[168]`` at SS (520.1 ps of late clock to
+output in its view) and the 380 ps output budget exceed the 815 ps that the
+period leaves after uncertainty.
 
 3 Port budgets
 ==============
 
-The budgets of the block's sign-off, which run 3d passed in both modes at
-SS, TT and FF, are given in the following table. They count from the port
+The budgets of the block's sign-off, which run 007 passed in all three
+modes at SS, TT and FF, are given in the following table. They count from the port
 registers' mean clock arrival.
 
 ================================  ===========================================
@@ -115,22 +130,107 @@ Head-in input delay               340 ps maximum, 0 ps minimum
 Head-out output delay             380 ps maximum, 0 ps minimum
 ``rst_n``, ``scan_in`` in func    340 ps maximum, 0 ps minimum
 ``scan_out`` in func              380 ps maximum, 0 ps minimum
-Every port in shift               1,000 ps maximum, 0 ps minimum
+Every port in shift and capture   1,000 ps maximum, 0 ps minimum
 Clock uncertainty                 25 ps setup, 10 ps hold
 Derates                           5% on cells and wires, 10% on the macros
 Input driver, output load         ``BUFx2_ASAP7_75t_R``, 4 fF
 ================================  ===========================================
 
 The 340 ps assume the L2 parser abutting head-in, and the 380 ps assume
-match-action one channel away from head-out. The neighbours' constraints
-(``constraints/brambling_neighbours.sdc``, ``brambling.sdc`` in the
-hand-off) stand alone. They hold both clocks as asynchronous, the same
-uncertainty, driver (kept off the clocks), load and budgets as numbers, and
-take the mode from the Tcl variable ``brambling_mode`` (``func`` by
-default, or ``shift``). Their budgets count from the edge at the ``clk``
-pin. The Liberty views hold the clock tree and the block's own derates
-inside their arcs, and the top must not derate the block's cell again. The
-views model the ``func`` mode only (run 004).
+match-action one channel away from head-out. In ``shift`` and ``capture``
+every port has the tester's budget of a quarter of the scan period. The
+neighbours' constraints (``constraints/brambling_neighbours.sdc``,
+``brambling.sdc`` in the hand-off) stand alone. They hold both clocks as
+asynchronous, the same uncertainty, driver (kept off the clocks), load and
+budgets as numbers, and take the mode from the Tcl variable
+``brambling_mode`` (``func`` by default, ``shift`` or ``capture``). Their
+budgets count from the edge at the ``clk`` or ``scan_clk`` pin.
+
+3.1 Timing views
+----------------
+
+``make handoff`` writes one Liberty view for each mode and corner,
+``brambling_MODE_CORNER.lib``, each in a timing session of its own with
+only that corner's libraries. The view that the top reads in each of its
+modes is given in the following table.
+
+=================  ===============  ===========================  ===============================
+Top mode           Block's mode     Views                        ``brambling_mode``
+=================  ===============  ===========================  ===============================
+Function           ``func``         ``brambling_func_SS.lib``,   ``func``
+                                    ``_TT``, ``_FF``
+Scan shift         ``shift``        ``brambling_shift_*.lib``    ``shift``
+Scan capture       ``capture``      ``brambling_capture_*.lib``  ``capture``
+=================  ===============  ===========================  ===============================
+
+The views hold the clock tree and the block's own derates inside their
+arcs, and the top must not derate the block's cells again. They are
+written from the parasitics that the sign-off extracts (OpenROAD's
+extraction with the kit's rules and via resistances, coupling kept), which
+are also the hand-off SPEF, and from the mode's own constraints without a
+driving cell on the clock ports, because the model would count that cell
+into every arc. The model leaves the derates off its clock to output
+tables, which are scaled by the derates afterwards.
+
+A view may be pessimistic but never optimistic. The model presents each
+input as a lumped pin capacitance behind its arc, while flat timing drives
+the routed net, and the layout tool's timer, which writes the model,
+differs from the sign-off's by a few ps on some paths. What is left after
+the derates is therefore added to each kind of arc as an explicit margin,
+which ``flow/handoff_liberty_margin.tcl`` holds with its cause. Each
+margin is the largest optimism of any port of either revision before
+margins, rounded up. The margins are given in the following table, in ps
+(setup and hold on inputs, late and early clock to output).
+
+=======  ======  =====  ====  ====  =====
+Mode     Corner  Setup  Hold  Late  Early
+=======  ======  =====  ====  ====  =====
+func     SS      1      7     2     1
+func     TT      1      6     1     1
+func     FF      1      5     1     1
+shift    SS      5      7     2     4
+shift    TT      3      6     1     3
+shift    FF      3      5     0     3
+capture  SS      5      7     2     4
+capture  TT      3      6     1     3
+capture  FF      3      5     0     3
+=======  ======  =====  ====  ====  =====
+
+``make handoff-signoff-compare`` times every view as one cell under the
+neighbours' constraints and the sign-off's flat timing of the same layout
+(its database, its parasitics and its mode constraints, with the same
+driver on the clock port and zero port delays) for all 1,157 ports, both
+checks and both edges, and fails where a view is more than 1 ps
+optimistic. ``make handoff-check`` does the same against the layout tool's
+own flat timing. Differences above 10 ps on the pessimistic side are
+printed with their cause. The figures of run 007 are given in the
+following table.
+
+=======  ======  ===================================  =================================
+Mode     Corner  ``brambling``                        ``brambling_eco``
+=======  ======  ===================================  =================================
+func     SS      -0.2, ``in_data[98]`` setup rise     -0.2, ``in_data[98]`` setup rise
+func     TT      -0.1, ``in_data[73]`` hold fall      -0.1, ``in_data[73]`` hold fall
+func     FF      -0.2, ``in_data[73]`` hold fall      -0.2, ``in_data[73]`` hold fall
+shift    SS      -0.2, ``in_data[73]`` hold rise      -0.2, ``scan_out[14]`` hold fall
+shift    TT      -0.3, ``in_data[73]`` hold fall      -0.2, ``scan_out[1]`` hold fall
+shift    FF      -0.2, ``out_handle[14]`` setup rise  -0.3, ``out_data[64]`` setup rise
+capture  SS      -0.2, ``in_data[73]`` hold rise      -0.2, ``scan_out[14]`` hold fall
+capture  TT      -0.3, ``in_data[73]`` hold fall      -0.2, ``scan_out[1]`` hold fall
+capture  FF      -0.2, ``out_handle[14]`` setup rise  -0.3, ``out_data[64]`` setup rise
+=======  ======  ===================================  =================================
+
+Each figure is the optimism of the arc that comes closest to the
+sign-off, in ps, with its port, check and edge. Optimism is the view's
+slack less the flat slack, so a negative figure is pessimistic, and no arc
+of either revision is optimistic. Each view of a revision has 4,612 arcs
+on its 1,155 timed ports (41,508 in the nine views), and ``scan_mode`` and ``scan_en``, which every mode
+holds by case analysis, are held alike in the view and in flat timing.
+The only arcs more than 10 ps pessimistic are the hold checks of
+``in_start`` on a falling edge at SS and TT in every mode, up to 18.2 ps
+at SS. Of that, 11.6 ps is the difference between the layout tool's
+timer, which writes the model, and OpenROAD's, and 6.6 ps is the model
+and its margin.
 
 4 Reset and configuration
 =========================
@@ -167,7 +267,7 @@ the clock mux is a plain AND-OR gate.
 =============  ===========  ============  ================================
 0              0            ``clk``       ``func``, normal operation
 1              1            ``scan_clk``  ``shift``, 16 chains at 250 MHz
-1              0            ``scan_clk``  the function on ``scan_clk``
+1              0            ``scan_clk``  ``capture``, one edge a pattern
 0              1            ``clk``       not used
 =============  ===========  ============  ================================
 
@@ -189,8 +289,10 @@ The scan flop has only an inverted output, and each stage feeds the next
 from it, so every stage inverts. A bit that leaves a chain of *n* flops is
 inverted when *n* is odd, and the *k*-th flop from ``scan_in`` captures
 the bit shifted in, inverted when *k* is even. The tester's
-patterns and expected responses must allow for this. In the shift mode
-run 3d reads +2.61 ns of setup slack at SS and +5.4 ps of hold slack at FF.
+patterns and expected responses must allow for this. The ``shift`` and
+``capture`` modes each read +2.61 ns of setup slack at SS and +5.4 ps of
+hold slack at FF in the sign-off of the base (run 007). Their budgets and
+views are given in section 3.
 
 6 Supply and IR drop
 ====================
@@ -249,10 +351,12 @@ timing view only, derated by 10% either way at every corner. The following
 figures rest on that view and are estimates:
 
 * every timing path into or out of a table or the head buffer, at every
-  corner and in both modes, and the arrival at the 22 macro clock pins;
+  corner and in every mode, and the arrival at the 22 macro clock pins;
 * the macros' power (110.7 mW), and with it the power and IR drop above.
 
-The port arcs of run 004 start or end at port registers and pass no macro.
+Head-in and head-out are registered at the ports (ranks 0 and 13 of the
+implementation plan, section 3.2), so the views' port arcs should pass no
+macro. This was not traced path by path.
 
 9 ECO revision
 ==============

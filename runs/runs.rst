@@ -32,6 +32,8 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 5c     247ce4a    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  005_eco_revision
 006    709bfd0    final       +13.3    0.0      +5.3     -         0      12,578    88,398  006_release
 006    709bfd0    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  006_release
+007    8f27c83    final       +13.3    0.0      +5.3     -         0      12,578    88,398  007_release
+007    8f27c83    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  007_release
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -43,8 +45,13 @@ overflow counts gcell edges over the router's reserve that still have free
 tracks. The whole sign-off of runs 3b to 3d is in the record of run 003,
 and ``runs/signoff.csv``, written by ``signoff run --record``, holds the
 figures of the last recorded sign-off of each revision (run 3d for the
-base, run 5c for the ECO revision). Run 004 wrote and checked the hand-off
+base, run 5c for the ECO revision), with the timed endpoints and the
+count of exceptions renewed by a timing-only sign-off with the mode
+``capture`` before run 007. Run 004 wrote and checked the hand-off
 views, and the runs of 005 are the ECO stage on the base database, with
 the flow's figures of the ECO's final stage. Run 006 is release 1.0,
 ``make signoff`` of both revisions from a clean checkout with the release
-bars, whose layouts equal those of runs 3d and 5c.
+bars, whose layouts equal those of runs 3d and 5c. Run 007 is release
+1.1: the same layouts signed off in the modes ``func``, ``shift`` and
+``capture``, the views of every mode compared with the sign-off at every
+port, and the abstract compared with the GDS.

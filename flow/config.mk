@@ -30,6 +30,10 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE            = $(CONSTRAINTS_DIR)/brambling_func.sdc
 
+# Synthesis raises the setup uncertainty by this margin in ps, for the
+# wire and fan-out that its estimate misses: 840 - 25 - 150 = 665 ps.
+export SYNTH_MARGIN_PS     = 150
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

@@ -8,12 +8,30 @@
 # the stamp's date moves only when that hash does. The layout tool's own
 # log of each stage is in build/flow/brambling/logs.
 
+# ---------------------------------------------------------------------------
+# Level
+# ---------------------------------------------------------------------------
+
+# LEVEL names the sign-off level that the layout is built for. A level
+# other than the base has its own settings, which include the base's and
+# override them, and its own build folder.
+LEVEL       ?= brambling
+FLOW_CONFIG ?= $(if $(filter brambling,$(LEVEL)),flow/config.mk,flow/$(LEVEL).mk)
+FLOW_BUILD  ?= build/flow/$(LEVEL)
+CONFIG_FILES = flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+
+# $(call setting,NAME): the value that the level's settings give NAME last
+setting = $(lastword $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG_FILES) | tr ' ' '~'))
+setting_words = $(subst ~, ,$(call setting,$(1)))
+
+FUNC_SDC        := $(subst $$(CONSTRAINTS_DIR),constraints,$(call setting,FUNCTIONAL_SDC))
+SYNTH_MARGIN_PS := $(call setting,SYNTH_MARGIN_PS)
+
 include tools/tools.mk
 
 FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-FLOW_BUILD   ?= build/flow/brambling
 STAMPS       := $(FLOW_BUILD)/stamps
 
 FLOW_RTL ?= rtl/brambling_pkg.sv $(filter-out rtl/brambling_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -22,7 +40,7 @@ FLOW_RTL ?= rtl/brambling_pkg.sv $(filter-out rtl/brambling_pkg.sv,$(sort $(wild
 # Libraries at SS
 # ---------------------------------------------------------------------------
 
-FLOW_VT  := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+FLOW_VT  := $(call setting_words,ASAP7_USE_VT)
 vt_tag    = $(patsubst %VT,%,$(1))
 LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 
@@ -66,7 +84,7 @@ FORCE:
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_RTL := $(addprefix $(SYNTH_DIR)/source/,$(FLOW_RTL))
 
-$(eval $(call stamp,synth,$(FLOW_RTL) constraints/brambling_func.sdc tools/synth.tcl flow/report_units.tcl,$(call synthesize,X,Y)))
+$(eval $(call stamp,synth,$(FLOW_RTL) $(FUNC_SDC) tools/synth.tcl flow/report_units.tcl,$(call synthesize,X,Y)))
 
 $(SYNTH_DIR)/brambling.v: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)/source
@@ -89,7 +107,7 @@ DEFS         := $(FLOW_BUILD)/def
 REPORTS      := $(FLOW_BUILD)/reports
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
   FLOW_DIR=$(CURDIR)/flow CONSTRAINTS_DIR=$(CURDIR)/constraints \
   SYNTH_NETLIST=$(CURDIR)/$(SYNTH_DIR)/brambling.v OUTLINE_MK=$(CURDIR)/$(FLOW_BUILD)/outline.mk \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
@@ -98,9 +116,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 orfs = mkdir -p $(FLOW_BUILD)/logs && $(ORFS) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
   || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 
+# $(call mode_sdc,MODE): the level's constraints of a mode
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/brambling_$(1).sdc)
+
 # $(call report_place,MODE): timing at SS, area and checks of the placed design
 report_place = REPORT_DIR=$(REPORTS)/place_$(1) REPORT_DB=$(ORFS_RESULTS)/3_place.odb REPORT_LIBS="$(FLOW_LIBS)" \
-  REPORT_SDC=constraints/brambling_$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  REPORT_SDC=$(call mode_sdc,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(LAYOUT_RUN) flow/report_place.tcl > $(REPORTS)/place_$(1).log 2>&1 || { tail -5 $(REPORTS)/place_$(1).log; exit 1; }
 
 # $(call write_def,STAGE)
@@ -108,8 +129,8 @@ write_def = DEF_DB=$(ORFS_RESULTS)/$(1).odb DEF_OUT=$(DEFS)/$(1).def \
   $(LAYOUT_RUN) flow/write_def.tcl > $(DEFS)/$(1).log 2>&1
 
 # Floorplan: outline, pins, scan flops, macros and taps
-$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk flow/outline.tcl flow/geometry.tcl \
-  flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl constraints/brambling_func.sdc,$(ORFS) $(FLOW_LEFS)))
+$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha $(CONFIG_FILES) flow/outline.tcl flow/geometry.tcl \
+  flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl $(FUNC_SDC),$(ORFS) $(FLOW_LEFS)))
 
 $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/brambling.v
 	rm -rf $(ORFS_WORK) $(FLOW_BUILD)/logs && mkdir -p $(DEFS) $(REPORTS)
@@ -169,7 +190,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equivalence.sha $(DEFS)/3_place.def
 equivalence: $(EQUIV_DIR)/passed
 .PHONY: equivalence
 
-CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_UNITS=$(SYNTH_DIR)/units.txt
+CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG="$(CONFIG_FILES)" CHECK_UNITS=$(SYNTH_DIR)/units.txt
 
 check-floorplan: $(DEFS)/3_place.def
 	CHECK_DEF=$(DEFS)/3_place.def $(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
@@ -188,7 +209,7 @@ check-floorplan-test: $(DEFS)/3_place.def
 	grep -q "^FAIL  macro_grid" $(FLOW_BUILD)/check_floorplan_bad.log
 
 early: $(DEFS)/3_place.def
-	signoff run signoff/brambling.toml --early $(DEFS)/3_place.def --out $(FLOW_BUILD)/signoff_early -j $(FLOW_THREADS)
+	signoff run signoff/$(LEVEL).toml --early $(DEFS)/3_place.def --out $(FLOW_BUILD)/signoff_early -j $(FLOW_THREADS)
 
 .PHONY: check-floorplan check-floorplan-test early
 
@@ -219,11 +240,11 @@ corner_libs = $(foreach vt,$(FLOW_VT), \
 # $(call report_stage,STAGE,DB,WIRES): timing at SS and FF, area and the
 # clock tree of a saved stage
 report_stage = mkdir -p $(REPORTS)/$(1) && \
-  REPORT_DIR=$(REPORTS)/$(1) REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SDC=constraints/brambling_func.sdc \
+  REPORT_DIR=$(REPORTS)/$(1) REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SDC=$(FUNC_SDC) \
   SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" TYPICAL_LIBS="$(call corner_libs,TT)" \
   PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/report_stage.tcl > $(REPORTS)/$(1)/stage.log 2>&1 \
   || { tail -5 $(REPORTS)/$(1)/stage.log; exit 1; }; \
-  REPORT_DIR=$(REPORTS)/$(1) REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SDC=constraints/brambling_func.sdc \
+  REPORT_DIR=$(REPORTS)/$(1) REPORT_DB=$(2) REPORT_WIRES=$(3) REPORT_SDC=$(FUNC_SDC) \
   SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" TYPICAL_LIBS="$(call corner_libs,TT)" \
   PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/report_clock.tcl > $(REPORTS)/$(1)/clock.log 2>&1 \
   || { tail -5 $(REPORTS)/$(1)/clock.log; exit 1; }; \
@@ -303,7 +324,7 @@ $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl,$(E
 $(DEFS)/5_eco.def: $(STAMPS)/eco.sha $(DEFS)/5_route.def
 	mkdir -p $(REPORTS)/eco
 	REPORT_DIR=$(REPORTS)/eco REPORT_DB=$(ORFS_RESULTS)/5_3_fillcell.odb REPORT_WIRES=extracted \
-	  REPORT_SDC=constraints/brambling_func.sdc SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
+	  REPORT_SDC=$(FUNC_SDC) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
 	  TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_DB_OUT=$(ORFS_RESULTS)/5_route.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(REPORTS)/eco/eco.log 2>&1 || { tail -20 $(REPORTS)/eco/eco.log; exit 1; }

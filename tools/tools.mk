@@ -24,7 +24,7 @@ LAYOUT_FLOW_OPTIONS = LAYOUT_CTS_LIMITS="-no_inverters -no_gate_clones -max_skew
 # ---------------------------------------------------------------------------
 
 # $(call synthesize,OUT,RTL): netlist, reports and stages into OUT
-synthesize = SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=constraints/brambling_func.sdc \
+synthesize = SYNTH_OUT=$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(FUNC_SDC) \
   SYNTH_LIBS="$(FLOW_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN_PS=$(SYNTH_MARGIN_PS) FLOW_THREADS=$(FLOW_THREADS) \
   gatesyn tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
@@ -36,7 +36,6 @@ synthesize_patch = gatesyn --top $(1) $(addprefix --lib ,$(FLOW_LIBS)) --threads
   || { tail -20 $(2).log; exit 1; }
 
 SYNTH_EFFORT ?= medium
-SYNTH_MARGIN_PS ?= 150
 
 # Flip-flops come from the first threshold only, and only those with a
 # scan twin: DFFHQx4 has none, nor do the latches, the negative-edge and

@@ -16,6 +16,7 @@ all: bench
 include mk/flow.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/grade.mk
 
 # ---------------------------------------------------------------- function
 bench:
@@ -36,24 +37,39 @@ eco-function: eco-source
 
 # ---------------------------------------------------------------- CI
 # Every step runs even when an earlier one fails, so that one landing shows
-# every failure. The last line counts them.
+# every failure. The speed grade's steps run beside the base's, at a
+# thread count of their own, and the last line counts both lanes.
 CI_STEPS := function eco-function flow-ci reset-xcheck reset-xcheck-test scan-shift scan-shift-test \
             check-slvt check-slvt-test eco-count-test eco-clock-leaves-test
+CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow-ci-1250
+CI_GRADE_THREADS := 4
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@$(MAKE) --no-print-directory ci-lane CI_LANE=grade CI_LANE_STEPS="$(CI_GRADE_STEPS)" \
+	  FLOW_THREADS=$(CI_GRADE_THREADS) JOBS=$(CI_GRADE_THREADS) > $(BUILD)/ci/lane_grade.txt 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=base CI_LANE_STEPS="$(CI_STEPS)" > $(BUILD)/ci/lane_base.txt 2>&1; \
+	wait $$grade; \
+	cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt; \
+	passed=$$(cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt | grep -c '^PASS [a-z]'); \
+	failed=$$(cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt | grep -c '^FAIL [a-z]'); \
+	steps=$$(echo $(CI_STEPS) $(CI_GRADE_STEPS) | wc -w); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $$steps
+
+# One lane of CI: its steps in order, each with its log
+ci-lane:
+	@for step in $(CI_LANE_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	    echo "PASS $$step"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -40 $(BUILD)/ci/$$step.log; \
+	    echo "FAIL $$step"; tail -40 $(BUILD)/ci/$$step.log | sed 's/^/    /'; \
 	  fi; \
-	  grep -E '^(PASS|FAIL|SIGNOFF|figures:)' $(BUILD)/ci/$$step.log | tail -20; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	  grep -E '^(PASS|FAIL|SIGNOFF|figures:)' $(BUILD)/ci/$$step.log | tail -20 | sed 's/^/  /'; \
+	done
+
+.PHONY: ci-lane
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/handoff

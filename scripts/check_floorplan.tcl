@@ -37,10 +37,50 @@ proc on_grid {value step} {
 # Outline and starting utilization
 # ---------------------------------------------------------------------------
 
+# A level whose settings fix the outline must keep it exactly and start at
+# 48% at most. Otherwise the outline is a 2:1 die sized for 48%.
+set settings {}
+foreach file $::env(CHECK_CONFIG) {
+  set channel [open $file]
+  append settings [read $channel] \n
+  close $channel
+}
+
+proc setting {name} {
+  global settings
+  set value ""
+  foreach {line found} [regexp -all -inline -line "^export $name *= *(.+?) *$" $settings] {
+    set value $found
+  }
+  return $value
+}
+
 set die_width   [expr {[dict get $plan die_ux] - [dict get $plan die_lx]}]
 set die_height  [expr {[dict get $plan die_uy] - [dict get $plan die_ly]}]
 set core_area   [expr {([dict get $plan core_ux] - [dict get $plan core_lx]) * ([dict get $plan core_uy] - [dict get $plan core_ly])}]
-verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01}] [format "die %.2f x %.2f um" $die_width $die_height]
+set fixed_die   [setting DIE_AREA]
+set fixed_core  [setting CORE_AREA]
+set die_box     [list [dict get $plan die_lx] [dict get $plan die_ly] [dict get $plan die_ux] [dict get $plan die_uy]]
+set core_box    [list [dict get $plan core_lx] [dict get $plan core_ly] [dict get $plan core_ux] [dict get $plan core_uy]]
+
+proc same_box {found expected} {
+  if {[llength $found] != 4 || [llength $expected] != 4} {
+    return 0
+  }
+  foreach a $found b $expected {
+    if {abs($a - $b) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$fixed_die eq ""} {
+  verdict outline [expr {abs($die_width - 2 * $die_height) < 0.01}] [format "die %.2f x %.2f um" $die_width $die_height]
+} else {
+  verdict outline [expr {[same_box $die_box $fixed_die] && [same_box $core_box $fixed_core]}] \
+    [format "die %s, core %s, settings {%s} {%s}" $die_box $core_box $fixed_die $fixed_core]
+}
 
 set units [open $::env(CHECK_UNITS)]
 set start_area 0
@@ -50,8 +90,15 @@ foreach line [split [read $units] \n] {
   }
 }
 close $units
+if {$start_area <= 0} {
+  error "check_floorplan: no total area in $::env(CHECK_UNITS)"
+}
 set start [expr {100.0 * $start_area / $core_area}]
-verdict start_utilization [expr {$start >= 47.0 && $start <= 48.0}] [format "%.1f%% of the core at synthesis, 48%% planned" $start]
+if {$fixed_die eq ""} {
+  verdict start_utilization [expr {$start >= 47.0 && $start <= 48.0}] [format "%.1f%% of the core at synthesis, 48%% planned" $start]
+} else {
+  verdict start_utilization [expr {$start <= 48.0}] [format "%.2f%% of the fixed core at synthesis, 48%% at most" $start]
+}
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -281,11 +328,8 @@ verdict lanes_over_columns [expr {[llength $faults] == 0}] [expr {[llength $faul
 # Routing layers
 # ---------------------------------------------------------------------------
 
-set settings [open $::env(CHECK_CONFIG)]
-set config [read $settings]
-close $settings
-regexp -line {^export MIN_ROUTING_LAYER *= *(\S+)} $config -> lowest
-regexp -line {^export MAX_ROUTING_LAYER *= *(\S+)} $config -> highest
+set lowest  [setting MIN_ROUTING_LAYER]
+set highest [setting MAX_ROUTING_LAYER]
 verdict signal_layers [expr {$lowest eq "M2" && $highest eq "M7"}] "signals on $lowest to $highest"
 
 # Supply pins on M8 and M9 only. On M6 and M7 the grid has via pads alone,

@@ -192,8 +192,10 @@ equivalence: $(EQUIV_DIR)/passed
 
 CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG="$(CONFIG_FILES)" CHECK_UNITS=$(SYNTH_DIR)/units.txt
 
+FLOORPLAN_DEF ?= $(DEFS)/3_place.def
+
 check-floorplan: $(DEFS)/3_place.def
-	CHECK_DEF=$(DEFS)/3_place.def $(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
 # The check must refuse a layout with a swapped pin, turned tables and a
 # macro off the grid.

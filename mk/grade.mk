@@ -30,7 +30,7 @@ GROWN_DIE := tests/cases/check_floorplan/grown_die.sed
 check-floorplan-1250-test: place-1250
 	sed -f $(GROWN_DIE) $(GRADE_BUILD)/def/3_place.def > $(GRADE_BUILD)/check_floorplan_grown.def
 	! cmp -s $(GRADE_BUILD)/def/3_place.def $(GRADE_BUILD)/check_floorplan_grown.def
-	$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_BUILD)/check_floorplan_grown.def \
+	$(GRADE_MAKE) check-floorplan FLOORPLAN_DEF=$(GRADE_BUILD)/check_floorplan_grown.def \
 	  > $(GRADE_BUILD)/check_floorplan_grown.log 2>&1; test $$? -ne 0
 	grep "^FAIL" $(GRADE_BUILD)/check_floorplan_grown.log
 	grep -q "^FAIL  outline" $(GRADE_BUILD)/check_floorplan_grown.log

@@ -17,7 +17,7 @@ $(error mk/handoff.mk must be included after mk/flow.mk)
 endif
 
 HANDOFF_DIR       := build/handoff
-HANDOFF_KNOWN     := brambling brambling_eco
+HANDOFF_KNOWN     := brambling brambling_eco brambling_1250
 HANDOFF_REVISIONS ?= $(HANDOFF_KNOWN)
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift capture
@@ -36,8 +36,21 @@ handoff_db_brambling        := $(ORFS_RESULTS)/6_final.odb
 handoff_final_brambling     := $(FINAL_DIR)
 handoff_db_brambling_eco    := build/flow/brambling_eco/final/brambling.odb
 handoff_final_brambling_eco := build/flow/brambling_eco/final
-handoff_layout_brambling     := $(FINAL_DIR)/brambling.gds
-handoff_layout_brambling_eco := build/flow/brambling_eco/final/brambling.gds
+handoff_db_brambling_1250    := $(GRADE_BUILD)/orfs/results/asap7/brambling/base/6_final.odb
+handoff_final_brambling_1250 := $(GRADE_BUILD)/final
+handoff_layout_brambling      := $(FINAL_DIR)/brambling.gds
+handoff_layout_brambling_eco  := build/flow/brambling_eco/final/brambling.gds
+handoff_layout_brambling_1250 := $(GRADE_BUILD)/final/brambling.gds
+
+# $(call handoff_sdc_REVISION,MODE): the stem of the mode's constraints,
+# constraints/brambling_STEM.sdc. The grade has its own functional ones.
+handoff_sdc_brambling      = $(1)
+handoff_sdc_brambling_eco  = $(1)
+handoff_sdc_brambling_1250 = $(if $(filter func,$(1)),1250_func,$(1))
+
+handoff_neighbours_brambling      := constraints/brambling_neighbours.sdc
+handoff_neighbours_brambling_eco  := constraints/brambling_neighbours.sdc
+handoff_neighbours_brambling_1250 := constraints/brambling_1250_neighbours.sdc
 
 # The abstract keeps blockages on the signal layers only.
 HANDOFF_ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
@@ -51,8 +64,10 @@ HANDOFF_NOTE_PS  := 10
 # run folder holds the layout, parasitics and timing of that run.
 SIGNOFF_RUN     ?= build/signoff/brambling
 SIGNOFF_RUN_ECO ?= build/signoff/brambling_eco
-handoff_signoff_brambling     := $(SIGNOFF_RUN)
-handoff_signoff_brambling_eco := $(SIGNOFF_RUN_ECO)
+SIGNOFF_RUN_1250 ?= build/signoff/brambling_1250
+handoff_signoff_brambling      := $(SIGNOFF_RUN)
+handoff_signoff_brambling_eco  := $(SIGNOFF_RUN_ECO)
+handoff_signoff_brambling_1250 := $(SIGNOFF_RUN_1250)
 
 # $(call signoff_libs,RUN,CORNER): the corner's libraries as the sign-off
 # run read them. It keeps a copy of those it changed (the clock gate's
@@ -114,7 +129,7 @@ $(HANDOFF_DIR)/$(1)/brambling.odb: $(HANDOFF_DIR)/$(1)/work/inputs.stat
 $(HANDOFF_DIR)/$(1)/brambling.v: $(HANDOFF_DIR)/$(1)/work/inputs.stat
 	cp $$(handoff_final_$(1))/brambling.v $$@
 
-$(HANDOFF_DIR)/$(1)/brambling.sdc: constraints/brambling_neighbours.sdc
+$(HANDOFF_DIR)/$(1)/brambling.sdc: $$(handoff_neighbours_$(1))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -142,17 +157,17 @@ $(HANDOFF_DIR)/$(1)/brambling_%.spef: $(HANDOFF_DIR)/$(1)/work/extracted.spef
 # libraries alone
 .PRECIOUS: $(HANDOFF_DIR)/$(1)/work/model_%.lib
 $(HANDOFF_DIR)/$(1)/work/model_%.lib: $(HANDOFF_DIR)/$(1)/work/extracted.spef \
-  $(HANDOFF_DIR)/constraints/model_$$$$(call mode_of,$$$$*).sdc $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_liberty.tcl
+  $(HANDOFF_DIR)/constraints/model_$$$$(call handoff_sdc_$(1),$$$$(call mode_of,$$$$*)).sdc $(HANDOFF_DIR)/$(1)/work/inputs.stat flow/handoff_liberty.tcl
 	MODEL_LIBS="$$(call corner_libs,$$(call corner_of,$$*))" MODEL_DB=$$(handoff_db_$(1)) \
-	  MODEL_SDC=$(HANDOFF_DIR)/constraints/model_$$(call mode_of,$$*).sdc MODEL_SPEF=$(HANDOFF_DIR)/$(1)/work/extracted.spef \
+	  MODEL_SDC=$(HANDOFF_DIR)/constraints/model_$$(call handoff_sdc_$(1),$$(call mode_of,$$*)).sdc MODEL_SPEF=$(HANDOFF_DIR)/$(1)/work/extracted.spef \
 	  MODEL_NAME=brambling_$$* MODEL_OUT=$$@.new \
 	  $(LAYOUT_RUN) flow/handoff_liberty.tcl > $(HANDOFF_DIR)/$(1)/work/model_$$*.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/$(1)/work/model_$$*.log; exit 1; }
 	mv $$@.new $$@
 
 $(HANDOFF_DIR)/$(1)/brambling_%.lib: $(HANDOFF_DIR)/$(1)/work/model_%.lib \
-  $(HANDOFF_DIR)/constraints/model_$$$$(call mode_of,$$$$*).sdc flow/handoff_liberty_margin.tcl
-	tclsh flow/handoff_liberty_margin.tcl $$< $(HANDOFF_DIR)/constraints/model_$$(call mode_of,$$*).sdc \
+  $(HANDOFF_DIR)/constraints/model_$$$$(call handoff_sdc_$(1),$$$$(call mode_of,$$$$*)).sdc flow/handoff_liberty_margin.tcl
+	tclsh flow/handoff_liberty_margin.tcl $$< $(HANDOFF_DIR)/constraints/model_$$(call handoff_sdc_$(1),$$(call mode_of,$$*)).sdc \
 	  $$(call mode_of,$$*) $$(call corner_of,$$*) $$@
 
 handoff-$(1): $$(handoff_views_$(1))
@@ -178,11 +193,11 @@ $(HANDOFF_DIR)/$(1)/check/view_%.txt: $(HANDOFF_DIR)/$(1)/brambling_%.lib $(HAND
 	mv $$@.new $$@
 
 # Flat timing of the routed database with the views' own SPEF
-$(HANDOFF_DIR)/$(1)/check/flat_%.txt: $(HANDOFF_DIR)/$(1)/work/extracted.spef $(HANDOFF_DIR)/constraints/zero_$$$$(call mode_of,$$$$*).sdc \
+$(HANDOFF_DIR)/$(1)/check/flat_%.txt: $(HANDOFF_DIR)/$(1)/work/extracted.spef $(HANDOFF_DIR)/constraints/zero_$$$$(call handoff_sdc_$(1),$$$$(call mode_of,$$$$*)).sdc \
   $(HANDOFF_DIR)/$(1)/brambling.odb scripts/handoff_port_arcs.tcl
 	@mkdir -p $$(@D)
 	PORT_SIDE=flat PORT_MODE=$$(call mode_of,$$*) PORT_LIBS="$$(call corner_libs,$$(call corner_of,$$*))" \
-	  PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb PORT_SDC=$(HANDOFF_DIR)/constraints/zero_$$(call mode_of,$$*).sdc \
+	  PORT_DB=$(HANDOFF_DIR)/$(1)/brambling.odb PORT_SDC=$(HANDOFF_DIR)/constraints/zero_$$(call handoff_sdc_$(1),$$(call mode_of,$$*)).sdc \
 	  PORT_SPEF=$(HANDOFF_DIR)/$(1)/work/extracted.spef PORT_OUT=$$@.new \
 	  $(LAYOUT_RUN) scripts/handoff_port_arcs.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
 	mv $$@.new $$@
@@ -207,11 +222,11 @@ handoff-liberty-check-$(1): $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$
 
 # Flat timing of the sign-off's own database with its parasitics
 $(HANDOFF_DIR)/$(1)/signoff/flat_%.txt: $$(handoff_signoff_$(1))/parasitics/$$$$(call corner_of,$$$$*).spef \
-  $(HANDOFF_DIR)/constraints/zero_$$$$(call mode_of,$$$$*).sdc scripts/handoff_port_arcs.tcl
+  $(HANDOFF_DIR)/constraints/zero_$$$$(call handoff_sdc_$(1),$$$$(call mode_of,$$$$*)).sdc scripts/handoff_port_arcs.tcl
 	@mkdir -p $$(@D)
 	@test -f $$(handoff_signoff_$(1))/layout/final.odb || { echo "handoff: no sign-off layout in $$(handoff_signoff_$(1))"; exit 1; }
 	PORT_SIDE=flat PORT_MODE=$$(call mode_of,$$*) PORT_LIBS="$$(call signoff_libs,$$(handoff_signoff_$(1)),$$(call corner_of,$$*))" \
-	  PORT_DB=$$(handoff_signoff_$(1))/layout/final.odb PORT_SDC=$(HANDOFF_DIR)/constraints/zero_$$(call mode_of,$$*).sdc \
+	  PORT_DB=$$(handoff_signoff_$(1))/layout/final.odb PORT_SDC=$(HANDOFF_DIR)/constraints/zero_$$(call handoff_sdc_$(1),$$(call mode_of,$$*)).sdc \
 	  PORT_SPEF=$$< PORT_OUT=$$@.new \
 	  $(OPENROAD_RUN) scripts/handoff_port_arcs.tcl > $$(@D)/flat_$$*.log 2>&1 || { tail -5 $$(@D)/flat_$$*.log; exit 1; }
 	mv $$@.new $$@
@@ -301,8 +316,32 @@ handoff-liberty-check-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDOFF
 	$(call view_refused,slow_as_FF_flat,func FF $(HANDOFF_BAD)/view_slow_as_FF.txt $(HANDOFF_BASE)/check/flat_func_FF.txt - -,^  func FF .* optimistic,the slow view as the fast one)
 	@echo "HANDOFF-LIBERTY-CHECK-TEST PASS: the check refused an optimistic view and the slow view as the fast one"
 
+# The grade's abstract must give the base's outline and every pin of the
+# base's, with the same layers and shapes, so that it drops into the same
+# place. The test moves in_data[0] of the grade's by two tracks.
+HANDOFF_GRADE := $(HANDOFF_DIR)/brambling_1250
+MOVED_PIN     := tests/cases/handoff/moved_pin.sed
+
+handoff-lef-compare-1250: $(HANDOFF_GRADE)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+	@command -v tclsh > /dev/null || { echo "FAIL  lef_compare  tclsh not found"; exit 1; }
+	tclsh scripts/lef_compare.tcl $(HANDOFF_GRADE)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+
+handoff-lef-compare-1250-test: $(HANDOFF_GRADE)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+	@mkdir -p $(HANDOFF_GRADE)/bad
+	sed -f $(MOVED_PIN) $< > $(HANDOFF_GRADE)/bad/brambling.lef
+	@! cmp -s $< $(HANDOFF_GRADE)/bad/brambling.lef || { echo "HANDOFF-LEF-COMPARE-TEST FAIL: $(MOVED_PIN) changed nothing"; exit 1; }
+	@tclsh scripts/lef_compare.tcl $(HANDOFF_GRADE)/bad/brambling.lef $(HANDOFF_BASE)/brambling.lef \
+	  > $(HANDOFF_GRADE)/bad/lef_compare.log 2>&1; status=$$?; cat $(HANDOFF_GRADE)/bad/lef_compare.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  pins .*in_data\[0\] differs' $(HANDOFF_GRADE)/bad/lef_compare.log \
+	  || { echo "HANDOFF-LEF-COMPARE-TEST FAIL: the moved pin was not refused"; exit 1; }
+	@echo "HANDOFF-LEF-COMPARE-TEST PASS: the check refused the grade's abstract with a moved pin"
+
+.PHONY: handoff-lef-compare-1250 handoff-lef-compare-1250-test
+
+HANDOFF_GRADE_CHECKS := $(if $(filter brambling_1250,$(HANDOFF_REVISIONS)),handoff-lef-compare-1250 handoff-lef-compare-1250-test)
+
 handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revision) handoff-gds-check-$(revision) \
-  handoff-liberty-check-$(revision)) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
+  handoff-liberty-check-$(revision)) $(HANDOFF_GRADE_CHECKS) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
 .PHONY: handoff-lef-check-test handoff-liberty-check-test handoff-check
 .NOTPARALLEL: handoff-check
 
@@ -331,21 +370,27 @@ handoff-signoff-compare-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDO
 # Pin order
 # ---------------------------------------------------------------------------
 
-# doc/pin_order is written from the base revision. Once the ECO's final
-# database exists, its table must equal the base's line for line.
+# doc/pin_order is written from the base revision. The ECO revision's and
+# the grade's tables, where their final databases exist, must equal it
+# line for line.
 pin-order: $(HANDOFF_BASE)/work/inputs.stat scripts/handoff_pin_order.tcl
 	PIN_ORDER_DB=$(handoff_db_brambling) PIN_ORDER_OUT=doc/pin_order \
 	  $(LAYOUT_RUN) scripts/handoff_pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/pin_order.log; exit 1; }
 	tail -1 $(HANDOFF_DIR)/pin_order.log
-	@if [ -f $(handoff_db_brambling_eco) ]; then \
-	  mkdir -p $(HANDOFF_DIR)/brambling_eco; \
-	  PIN_ORDER_DB=$(handoff_db_brambling_eco) PIN_ORDER_OUT=$(HANDOFF_DIR)/brambling_eco/pin_order \
-	    PIN_ORDER_REFERENCE=doc/pin_order $(LAYOUT_RUN) scripts/handoff_pin_order.tcl \
-	    > $(HANDOFF_DIR)/brambling_eco/pin_order.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|  )' $(HANDOFF_DIR)/brambling_eco/pin_order.log || tail -5 $(HANDOFF_DIR)/brambling_eco/pin_order.log; \
-	  exit $$status; \
-	else \
-	  echo "pin order: $(handoff_db_brambling_eco) is not built, so the ECO's table is not compared"; \
-	fi
+	@failed=0; for revision in brambling_eco brambling_1250; do \
+	  case $$revision in \
+	    brambling_eco) db=$(handoff_db_brambling_eco) ;; \
+	    *) db=$(handoff_db_brambling_1250) ;; \
+	  esac; \
+	  if [ -f $$db ]; then \
+	    mkdir -p $(HANDOFF_DIR)/$$revision; \
+	    PIN_ORDER_DB=$$db PIN_ORDER_OUT=$(HANDOFF_DIR)/$$revision/pin_order \
+	      PIN_ORDER_REFERENCE=doc/pin_order $(LAYOUT_RUN) scripts/handoff_pin_order.tcl \
+	      > $(HANDOFF_DIR)/$$revision/pin_order.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E '^(PASS|FAIL|  )' $(HANDOFF_DIR)/$$revision/pin_order.log || tail -5 $(HANDOFF_DIR)/$$revision/pin_order.log; \
+	  else \
+	    echo "pin order: $$db is not built, so the table of $$revision is not compared"; \
+	  fi; \
+	done; test $$failed -eq 0
 .PHONY: pin-order

@@ -606,3 +606,73 @@ following table.
        the held values equal. The same term stuck at 1 failed the proof.
      - The reason given here. The proof was a scratch run and is not in
        the repository. The mutant stays a survivor of the draw.
+
+6 Review of the speed grade plan
+================================
+
+The plan of the 1.25 GHz speed grade ``brambling_1250`` (Brambling-EHP
+implementation plan, section 12) was reviewed against the specification.
+The faults found and their fixes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - Synthesis at 0.800 ns with the base's 150 ps margin aims at 625 ps
+       in place of 665 ps, so the netlist grows. At 3% more cell area a
+       die sized for 48% is 262.09 x 131.05 um (34,347 um2, over the
+       34,070 um2 goal, and no longer the base's abstract), and the base's
+       die starts at 48.9%.
+     - The die is the base's, fixed in the grade's settings and never
+       sized from a utilization. Synthesis keeps the base's 665 ps target
+       with a 110 ps margin at 0.800 ns. The starting utilization must be
+       at most 48%, and the time is found in the layout.
+     - The grade's floorplan check in CI (outline equal to the settings'
+       die and core, starting utilization at most 48%), which refuses a
+       die grown to 262.09 x 131.05 um (``check-floorplan-1250-test``).
+       ``handoff-lef-compare-1250``, which requires the grade's abstract
+       to give the base's outline and pins and refuses a moved pin. The
+       first synthesis against the base's in run 008.
+   * - S2
+     - medium
+     - The port budgets count from the mean clock arrival at the port
+       registers. A new tree that clocks the port registers 15 ps later
+       at FF takes 15 ps from head-in hold at the chip and from
+       match-action's 380 ps on head-out, though the block's own sign-off
+       passes.
+     - The grade keeps the mean clock arrival at the port registers
+       within 10 ps of the base's at SS and at FF, and its views give it.
+     - ``clock-arrival-1250``, which fails beyond 10 ps and refuses port
+       registers 15 ps late at FF (``clock-arrival-1250-test``). The
+       views' clock arrival in ``doc/integration.rst``, section 10, and
+       run 008.
+   * - S3
+     - medium
+     - A chip at 1.25 GHz built on the base's function forwards an option
+       whose policy reads default where the ECO revision acts on the top
+       bits of its type. Repair and hold buffers can also fill the room
+       that the ECO needs.
+     - The grade is the base's function, and ``doc/integration.rst`` says
+       so. The ECO is not carried to it while its change waits for
+       approval. The room of section 11 of the plan is kept and reported.
+     - ``make eco-room-1250`` on the grade's final layout beside the
+       base's, in run 008.
+   * - S4
+     - medium
+     - A miss at 0.800 ns (the worst path starts at 22.9 - 40 = -17.1 ps
+       before any layout fix) would make the last ``make signoff`` show a
+       level that is not signed off, though the released revisions pass.
+     - The grade is signed off by its own target, ``make signoff-1250``,
+       and joins ``make signoff`` only once a whole run of it passes.
+       After three layout attempts a grade-only patch that rebalances
+       ranks within 14 cycles may be tried, else the miss is listed with
+       its figure and path.
+     - The grade's sign-off runs in run 008 and the README's table per
+       level.

@@ -844,3 +844,76 @@ in one beat. The base testbench keeps passing on the base RTL. The ECO
 netlist is proved equal to the patched RTL by the equivalence check, and
 the ECO has its own sign-off configuration, ``signoff/brambling_eco.toml``,
 with the same limits and a ``[frozen]`` table on the base database.
+
+12 Speed grade at 1.25 GHz
+==========================
+
+12.1 Level
+----------
+
+The level ``brambling_1250`` is the base revision's RTL, unchanged,
+implemented again for a 0.800 ns clock (625 Mpps and 640 Gb/s at one head
+every two cycles and one beat a cycle). It has its own design description
+(``designs/brambling_1250.json``), functional constraints
+(``constraints/brambling_1250_func.sdc``, whose only difference from the
+base's is the period), layout settings (``flow/brambling_1250.mk``, which
+include the base's), build folder and targets. The ``shift`` and
+``capture`` modes keep ``scan_clk`` at 4.0 ns with the tester's budgets.
+Its function is the base revision's: the ECO revision's option-type
+actions are not in it.
+
+Everything that the chip sees is the base revision's: the outline, pin
+order, layer and shape of every pin, the supply straps on M8 and M9, the
+14 macros, the 16 scan chains, the port budgets in absolute terms, the
+uncertainty, the derates and the 14-cycle latency. The port budgets count
+from the mean clock arrival at the port registers, so that arrival is held
+within 10 ps of the base's at SS and FF.
+
+12.2 Synthesis margin
+---------------------
+
+Synthesis raises the setup uncertainty by a margin for the wire and
+fan-out that its estimate misses. The base aims at 840 - 25 - 150 = 665 ps.
+With the same 150 ps margin at 0.800 ns synthesis would aim at 625 ps, and
+a netlist 3% larger would need a die of 262.09 x 131.05 um at 48%, or start
+at 48.9% on the base's die. The grade therefore keeps the 665 ps target:
+
+  margin = 800 - 25 - 665 = 110 ps
+
+The head-in and head-out budgets are absolute, so their synthesis targets
+(800 - 340 - 25 - 110 = 325 ps and 800 - 380 - 25 - 110 = 285 ps) also
+equal the base's. The time is found in the layout, where the flow repairs
+against the 0.800 ns constraints: threshold swaps to SLVT, sizing and
+buffering after the clock tree and after global routing, and hold repair
+at FF.
+
+12.3 Timing budgets
+-------------------
+
+The budgets at SS, worked as in section 9, are given in the following
+table.
+
+==================================  ========================  ============  ==============
+Path                                Arithmetic (ps)           Base (ps)     Grade (ps)
+==================================  ========================  ============  ==============
+Register to register                (T - 25 - 30) / 1.05      about 630     about 590
+                                    - 110, less about 10
+Head-in pin to rank 0               (T - 340 - 25 - 30 - 30)  395           357
+                                    / 1.05
+Rank 13 to head-out pin             (T - 380 - 25 - 30)       276           238
+                                    / 1.05 - 110
+Rank 9 to table address             (T - 25 - 55) / 1.05      614           576
+                                    - 110
+Table read to capture               (T - 25 - 240 - 30)       519           481
+                                    / 1.05
+Head buffer read to rank 13         (T - 25 - 240 - 30)       519           481
+                                    / 1.05
+Carry loops                         register to register      about 510     about 470
+                                    - 2 x 60
+Hold into macros at FF              50 x 1.1 + 10             65 needed     65 needed
+==================================  ========================  ============  ==============
+
+T is the period, 840 or 800 ps. The hold budgets do not depend on the
+period. SLVT, which ASAP7 gives the same footprint as LVT and which is 13
+to 19% faster at SS, is allowed on at most 35% of the cells. It speeds up
+short paths too, so the hold repair runs at FF in all three modes.

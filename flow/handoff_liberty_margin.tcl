@@ -3,7 +3,7 @@
 # ===========================================================================
 
 # Run with tclsh: handoff_liberty_margin.tcl RAW_LIB SDC MODE CORNER
-# OUT_LIB.
+# OUT_LIB LEVEL.
 #
 # The layout tool's model holds the SDC's derates in its setup, hold and
 # clock tree arcs, but writes the clock to output delays without them, so
@@ -16,7 +16,7 @@
 # the view is more than 1 ps optimistic against the sign-off's flat
 # timing of the same layout (make handoff-signoff-compare).
 
-lassign $argv raw_name sdc_name mode corner out_name
+lassign $argv raw_name sdc_name mode corner out_name level
 
 # ---------------------------------------------------------------------------
 # Margins
@@ -29,29 +29,41 @@ lassign $argv raw_name sdc_name mode corner out_name
 # capacitance behind its characterized arc, where flat timing drives the
 # routed net, and the two timers differ by a few ps on some paths. Input
 # hold arcs are the most exposed, because their data paths are short.
+# The ECO revision takes the base's rows. The speed grade's rows are the
+# base's plus the optimism that its views showed with the base's margins,
+# rounded up (run 008): its scan-mode arcs differ by up to 2.5 ps more.
 #
-#   mode     corner  setup  hold  late  early
+#   level           mode     corner  setup  hold  late  early
 set margins {
-  func     SS       1      7     2     1
-  func     TT       1      6     1     1
-  func     FF       1      5     1     1
-  shift    SS       5      7     2     4
-  shift    TT       3      6     1     3
-  shift    FF       3      5     0     3
-  capture  SS       5      7     2     4
-  capture  TT       3      6     1     3
-  capture  FF       3      5     0     3
+  brambling       func     SS       1      7     2     1
+  brambling       func     TT       1      6     1     1
+  brambling       func     FF       1      5     1     1
+  brambling       shift    SS       5      7     2     4
+  brambling       shift    TT       3      6     1     3
+  brambling       shift    FF       3      5     0     3
+  brambling       capture  SS       5      7     2     4
+  brambling       capture  TT       3      6     1     3
+  brambling       capture  FF       3      5     0     3
+  brambling_1250  func     SS       1      8     2     1
+  brambling_1250  func     TT       1      7     1     1
+  brambling_1250  func     FF       1      7     1     1
+  brambling_1250  shift    SS       7      7     2     7
+  brambling_1250  shift    TT       6      6     1     6
+  brambling_1250  shift    FF       6      5     0     6
+  brambling_1250  capture  SS       7      7     2     7
+  brambling_1250  capture  TT       6      6     1     6
+  brambling_1250  capture  FF       6      5     0     6
 }
 
 set found 0
-foreach {row_mode row_corner setup hold late early} $margins {
-  if {$row_mode eq $mode && $row_corner eq $corner} {
+foreach {row_level row_mode row_corner setup hold late early} $margins {
+  if {$row_level eq $level && $row_mode eq $mode && $row_corner eq $corner} {
     set margin [dict create setup $setup hold $hold late $late early $early]
     set found 1
   }
 }
 if {!$found} {
-  puts stderr "handoff_liberty_margin: no margins for mode $mode at $corner"
+  puts stderr "handoff_liberty_margin: no margins for level $level, mode $mode at $corner"
   exit 1
 }
 

@@ -48,6 +48,11 @@ handoff_sdc_brambling      = $(1)
 handoff_sdc_brambling_eco  = $(1)
 handoff_sdc_brambling_1250 = $(if $(filter func,$(1)),1250_func,$(1))
 
+# The level whose rows of flow/handoff_liberty_margin.tcl give the margins
+handoff_margins_brambling      := brambling
+handoff_margins_brambling_eco  := brambling
+handoff_margins_brambling_1250 := brambling_1250
+
 handoff_neighbours_brambling      := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_eco  := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_1250 := constraints/brambling_1250_neighbours.sdc
@@ -168,7 +173,7 @@ $(HANDOFF_DIR)/$(1)/work/model_%.lib: $(HANDOFF_DIR)/$(1)/work/extracted.spef \
 $(HANDOFF_DIR)/$(1)/brambling_%.lib: $(HANDOFF_DIR)/$(1)/work/model_%.lib \
   $(HANDOFF_DIR)/constraints/model_$$$$(call handoff_sdc_$(1),$$$$(call mode_of,$$$$*)).sdc flow/handoff_liberty_margin.tcl
 	tclsh flow/handoff_liberty_margin.tcl $$< $(HANDOFF_DIR)/constraints/model_$$(call handoff_sdc_$(1),$$(call mode_of,$$*)).sdc \
-	  $$(call mode_of,$$*) $$(call corner_of,$$*) $$@
+	  $$(call mode_of,$$*) $$(call corner_of,$$*) $$@ $$(handoff_margins_$(1))
 
 handoff-$(1): $$(handoff_views_$(1))
 .PHONY: handoff-$(1)

@@ -16,6 +16,7 @@ all: bench
 include mk/flow.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/proof.mk
 include mk/grade.mk
 
 # ---------------------------------------------------------------- function
@@ -40,7 +41,7 @@ eco-function: eco-source
 # every failure. The speed grade's steps run beside the base's, at a
 # thread count of their own, and the last line counts both lanes.
 CI_STEPS := function eco-function flow-ci reset-xcheck reset-xcheck-test scan-shift scan-shift-test \
-            check-slvt check-slvt-test eco-count-test eco-clock-leaves-test
+            check-slvt check-slvt-test eco-count-test eco-clock-leaves-test mutant-proofs mutant-proofs-test
 CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow-ci-1250
 CI_GRADE_THREADS := 4
 
@@ -66,12 +67,12 @@ ci-lane:
 	  else \
 	    echo "FAIL $$step"; tail -40 $(BUILD)/ci/$$step.log | sed 's/^/    /'; \
 	  fi; \
-	  grep -E '^(PASS|FAIL|SIGNOFF|figures:)' $(BUILD)/ci/$$step.log | tail -20 | sed 's/^/  /'; \
+	  grep -E '^(PASS|FAIL|SIGNOFF|figures:|PROOF|MUTANT-PROOFS-TEST)' $(BUILD)/ci/$$step.log | tail -20 | sed 's/^/  /'; \
 	done
 
 .PHONY: ci-lane
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/handoff
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/handoff $(BUILD)/proof
 
 include mk/handoff.mk

@@ -589,7 +589,8 @@ following table.
        Header carried into a middle, last or past-*L* beat, and after a
        second hop-by-hop header, under three profiles) and of
        ``test=random`` with seeds 3 to 8 passed with the mutant in. The
-       mutant stays a survivor of the draw.
+       proofs tried in section 7 did not decide. The mutant stays a
+       survivor of the draw.
    * - H5.14
      - low
      - ``verdict_merge.sv:284`` of the ECO revision, ``chain_hit &
@@ -604,8 +605,9 @@ following table.
        with ranks 10 and 11 cut and ``order11`` assumed to hold the same
        beat's comparisons while its side is valid, found the verdict and
        the held values equal. The same term stuck at 1 failed the proof.
-     - The reason given here. The proof was a scratch run and is not in
-       the repository. The mutant stays a survivor of the draw.
+     - The reason given here, and the proof of section 7 (``make
+       mutant-proofs``), which reruns it. The mutant stays a survivor of
+       the draw.
 
 6 Review of the speed grade plan
 ================================
@@ -676,3 +678,71 @@ The faults found and their fixes are given in the following table.
        its figure and path.
      - The grade's sign-off runs in run 008 and the README's table per
        level.
+
+7 Proofs of the equivalent survivors
+====================================
+
+Two survivors of the mutant draw with seed 4 were taken as equivalent at
+the ports in section 5 (H5.13 and H5.14), one on a scratch proof and one
+on reasoning alone. The proofs are now scripts of the project (``make
+mutant-proofs``, ``mk/proof.mk``). Each applies the mutant to a copy of
+the sources, synthesizes the mutant, and proves the mutant's netlist
+against the mutant's own RTL and then against the design's RTL, from
+reset with free registers. Only two decided proofs of equivalence pass,
+and a counterexample, an undecided run, a missing tool or an unread
+result fails. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Case
+     - Method
+     - Result
+     - Test of the method
+   * - H5.14
+     - ``verdict_merge`` of the ECO revision with ranks 7 to 11 cut to
+       wires (``tests/cases/proof/verdict_merge_cut.patch``), so that rank
+       12 reads the comparisons of rank 10 on the module's inputs, free
+       in every cycle. That stands for the assumption that ``order11``
+       holds the same beat's comparisons while its side is valid.
+     - ``PROOF PASS verdict_upper_chain_stuck0``, both checks equivalent,
+       in about 5 s.
+     - The same term stuck at 1 is refused with a counterexample at
+       ``verdict[25]`` (``make mutant-proofs-test``, in CI).
+   * - H5.13
+     - The chain decoder, chain carry and verdict merge with the option
+       results free, proved by the equivalence checker (1,200 s for each
+       check), and a miter of the two carries behind one upstream, given
+       to ABC's BMC, PDR and ``dprove`` (up to 50 minutes).
+     - Undecided by every method. BMC found no difference through frame
+       10, fewer than the 13 cycles that a beat needs to reach the
+       verdict, so it shows nothing about the ports.
+     - A control mutant (the upper-layer term of the same line stuck at
+       0) was refuted by ``dprove`` once in 698 s, and not within 900 s by
+       the committed target, so the open-tool method is not shown to
+       catch a bad mutant either.
+
+H5.13 therefore stays shown by reasoning only, and it stays a survivor of
+the draw. The traces of the attempts also showed that the reasoning of
+section 5 is incomplete, although no difference reached the ports in
+them:
+
+* On a beat that is not the head's last, the design writes protocol 59
+  at the stop beat and the mutant only at the tail of the last beat. The
+  verdict reads the protocol only on the last beat.
+* A head dropped without its last beat (a new ``in_start`` while it is
+  open) leaves ``current_type`` at 59 in the design and at 51 in the
+  mutant. A following head shorter than 40 bytes then takes its protocol
+  from ``current_type``, and only the verdict merge's rule for short
+  heads hides the difference. ``current_type`` is never cleared at a
+  head's first beat.
+
+The proof of H5.14 rests on two points outside the checker: that the cut
+over-approximates the design, which is argued from the code and not
+proved, and that the synthesized netlist of the mutant stands between the
+two checks. On one run of H5.13 the equivalence checker reported a
+difference at frame 240, and a rerun of the same job that asked for its
+trace reported no trace and no answer. That job's input mask was
+stricter than the design allows, so the difference was probably real, but
+it shows that a real difference can also end without an answer.

@@ -362,22 +362,23 @@ final: $(FINAL_DIR)/brambling.gds
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off of each revision, base first, each followed by the
-# project's own checks of that revision. Every step runs, and the target
+# The whole sign-off of each level, base first, each followed by the
+# project's own checks of that level. Every step runs, and the target
 # fails if one of them failed. SIGNOFF_FLAGS may add --record or --release.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS   ?=
+SIGNOFF_LEVELS  ?= brambling brambling_eco brambling_1250
 BASE_OWN_CHECKS := reset-xcheck scan-shift check-slvt
 
-signoff: final eco-layout eco-synth
+signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVELS)),final-1250)
 	@failed=0; steps=0; \
-	for level in brambling brambling_eco; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  steps=$$((steps + 1)); \
 	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level -j $(JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	  if [ $$level = brambling ]; then \
-	    checks="$(BASE_OWN_CHECKS)"; extra="CHECK_DEF=$(FINAL_DIR)/brambling.def"; \
-	  else \
-	    checks="$(ECO_OWN_CHECKS)"; extra=""; \
-	  fi; \
+	  case $$level in \
+	    brambling)     checks="$(BASE_OWN_CHECKS)"; extra="CHECK_DEF=$(FINAL_DIR)/brambling.def" ;; \
+	    brambling_eco) checks="$(ECO_OWN_CHECKS)"; extra="" ;; \
+	    *)             checks="$(GRADE_OWN_CHECKS)"; extra="" ;; \
+	  esac; \
 	  for check in $$checks; do \
 	    steps=$$((steps + 1)); \
 	    $(MAKE) --no-print-directory $$check $$extra || failed=$$((failed + 1)); \

@@ -95,18 +95,25 @@ bench-1250:
 # ---------------------------------------------------------------------------
 
 # The grade's whole sign-off and the project's own checks of its layout.
-# The released revisions' verdicts never read it.
+# The released revisions' verdicts never read it. make signoff runs the
+# same checks after the grade's sign-off, with the comparison of its port
+# register clock arrival with the base's.
+GRADE_OWN_CHECKS := grade-scan-shift grade-check-slvt clock-arrival-1250
+
+grade-scan-shift grade-check-slvt:
+	$(GRADE_MAKE) $(@:grade-%=%) CHECK_DEF=$(GRADE_BUILD)/final/brambling.def
+
 signoff-1250: final-1250
 	@failed=0; steps=1; \
 	$(SIGNOFF) run signoff/$(GRADE).toml --out build/signoff/$(GRADE) -j $(JOBS) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for check in $(GRADE_CHECKS_OWN); do \
+	for check in $(filter grade-%,$(GRADE_OWN_CHECKS)); do \
 	  steps=$$((steps + 1)); \
-	  $(GRADE_MAKE) $$check CHECK_DEF=$(GRADE_BUILD)/final/brambling.def || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-1250: $$failed of $$steps steps failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff-1250
+.PHONY: signoff-1250 grade-scan-shift grade-check-slvt
 
 # ---------------------------------------------------------------------------
 # Sources

@@ -373,3 +373,60 @@ sequence of section 4 is unchanged.
 
 Its layout figures come from the ECO revision's sign-off run, which the
 README names, and are given in the README's table of results.
+
+10 Speed grade brambling_1250
+=============================
+
+The speed grade ``brambling_1250`` runs ``clk`` at 0.800 ns (1.25 GHz,
+625 Mpps and 640 Gb/s) and can take the place of the base revision with
+no change at the chip's boundary. It has the base revision's function: an
+option whose policy entry reads default is forwarded by its policy, and
+the ECO revision's option-type actions (section 9) are not in it.
+
+What equals the base revision is given in the following table, with the
+check that holds it.
+
+=================================  ==============================================
+Item                               Check
+=================================  ==============================================
+Outline, 259.74 x 129.87 um        the grade's floorplan check and
+                                   ``handoff-lef-compare-1250``
+Every pin's name, direction, use,  ``handoff-lef-compare-1250`` against the
+layer and shape                    base's LEF, and ``pin-order`` against
+                                   ``doc/pin_order``
+Supply straps on M8 and M9         ``handoff-lef-compare-1250`` (the VDD and VSS
+                                   pins)
+14 macros, 16 scan chains          the grade's floorplan check and the scan shift
+                                   simulation of its final netlist
+Port budgets, uncertainty,         the grade's functional constraints, which
+derates, 14-cycle latency          differ from the base's only in the period
+                                   (``grade-sources-check``)
+Mean clock arrival at the port     ``clock-arrival-1250``: 324.3 ps at SS and
+registers, within 10 ps            191.8 ps at FF, against 316.7 and 186.9 ps
+=================================  ==============================================
+
+What differs is given in the following table (run 008, the grade's
+sign-off, beside run 007 for the base).
+
+=================================  ===============  ===============
+Item                               Base             Grade
+=================================  ===============  ===============
+``clk`` period                     0.840 ns         0.800 ns
+Setup slack at SS                  +22.9 ps         +31.7 ps
+Hold slack at FF                   +5.4 ps          +4.2 ps
+Power at the workload (TT)         175.6 mW         183.9 mW
+Clock network power (TT)           12.91 mW         14.50 mW
+Leakage (TT)                       1.88 mW          1.87 mW
+Static IR drop, VDD and VSS        1.46%, 2.01%     1.51%, 2.09%
+SLVT share                         2.6%             1.4%
+Clock tree cells                   1,064            1,288
+=================================  ===============  ===============
+
+The grade's timing views are its own: Liberty of ``func``, ``shift`` and
+``capture`` at SS, TT and FF, written from its layout with its functional
+constraints, and a neighbours' SDC with ``clk`` at 0.800 ns. The top must
+read the grade's views, not the base's, because the arcs differ. The
+advance of the clock edge that section 2 gives for the base was not
+worked out again for the grade. Its port registers are clocked 7.6 ps
+later at SS and 4.9 ps later at FF than the base's, and the top should
+take the advance from the grade's views.

@@ -34,6 +34,11 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 006    709bfd0    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  006_release
 007    8f27c83    final       +13.3    0.0      +5.3     -         0      12,578    88,398  007_release
 007    8f27c83    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  007_release
+008    d9fd3ca    placement   -33.6    -33.6    -        -         -      11,281    73,475  008_speed_grade
+008    d9fd3ca    clock tree  +23.2    0.0      +5.1     -         -      12,486    87,042  008_speed_grade
+008    d9fd3ca    global rt   +12.6    0.0      +7.2     1         -      12,665    89,123  008_speed_grade
+008    d9fd3ca    final       +24.7    0.0      +6.3     -         0      12,665    89,124  008_speed_grade
+8b     bf03ca6    final       +24.7    0.0      +6.3     -         0      12,665    89,124  008_speed_grade
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -54,4 +59,7 @@ the flow's figures of the ECO's final stage. Run 006 is release 1.0,
 bars, whose layouts equal those of runs 3d and 5c. Run 007 is release
 1.1: the same layouts signed off in the modes ``func``, ``shift`` and
 ``capture``, the views of every mode compared with the sign-off at every
-port, and the abstract compared with the GDS.
+port, and the abstract compared with the GDS. Run 008 is the speed grade
+``brambling_1250``, timed at 0.800 ns with the base's settings otherwise,
+and run 8b its whole sign-off with ``--record`` from a clean checkout,
+whose layout equals run 008's.

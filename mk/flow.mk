@@ -394,8 +394,10 @@ signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVEL
 # The committed pictures are made small from the stages' own: the routed
 # layout for the README, and the global route congestion of the clock
 # tree stage's DEF for the run record.
+LAYOUT_PICTURE ?= doc/layout.png
+
 layout-picture: $(FINAL_DIR)/brambling.gds
-	convert $(REPORTS)/final/layout.png -resize 640x -colors 32 -strip PNG8:doc/layout.png
+	convert $(REPORTS)/final/layout.png -resize 640x -colors 32 -strip PNG8:$(LAYOUT_PICTURE)
 
 congestion-picture: $(DEFS)/4_cts.def
 	mkdir -p $(REPORTS)/grt

@@ -35,6 +35,12 @@ check-floorplan-1250-test: place-1250
 	grep "^FAIL" $(GRADE_BUILD)/check_floorplan_grown.log
 	grep -q "^FAIL  outline" $(GRADE_BUILD)/check_floorplan_grown.log
 
+# The grade's routed layout for the README
+layout-picture-1250:
+	$(GRADE_MAKE) layout-picture LAYOUT_PICTURE=doc/layout_1250.png
+
+.PHONY: layout-picture-1250
+
 flow-ci-1250: synth-1250 floorplan-1250 pdn-1250 place-1250 check-floorplan-1250 check-floorplan-1250-test early-1250
 .NOTPARALLEL: flow-ci-1250
 

@@ -39,6 +39,9 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 008    d9fd3ca    global rt   +12.6    0.0      +7.2     1         -      12,665    89,123  008_speed_grade
 008    d9fd3ca    final       +24.7    0.0      +6.3     -         0      12,665    89,124  008_speed_grade
 8b     bf03ca6    final       +24.7    0.0      +6.3     -         0      12,665    89,124  008_speed_grade
+009    b132822    final       +13.3    0.0      +5.3     -         0      12,578    88,398  009_release
+009    b132822    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  009_release
+009    b132822    1250 final  +24.7    0.0      +6.3     -         0      12,665    89,124  009_release
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -62,4 +65,5 @@ bars, whose layouts equal those of runs 3d and 5c. Run 007 is release
 port, and the abstract compared with the GDS. Run 008 is the speed grade
 ``brambling_1250``, timed at 0.800 ns with the base's settings otherwise,
 and run 8b its whole sign-off with ``--record`` from a clean checkout,
-whose layout equals run 008's.
+whose layout equals run 008's. Run 009 is release 1.2: the three levels
+from a clean checkout with the release bars, and their views.

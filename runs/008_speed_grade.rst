@@ -131,8 +131,9 @@ Run    Commit     Command                              Verdict
 8b     bf03ca6    ``make signoff-1250                  ``SIGNOFF PASS``, 28 passed, record not
                   SIGNOFF_FLAGS=--record``             applicable; rows written to
                                                        ``runs/signoff.csv``
-8c     b0ec478    ``make signoff-1250                  see the README
-                  SIGNOFF_FLAGS=--release``
+8c     b0ec478    ``make signoff-1250                  stopped unfinished, because the release
+                  SIGNOFF_FLAGS=--release``            run 009 signs the grade off with the
+                                                       release bars
 =====  =========  ===================================  =========================================
 
 The lines below are from run 8b, with the notes left out.
@@ -238,10 +239,8 @@ input hold arcs.
   exported at its start, apart from the tool's header line.
 * The class table above comes from a scratch timing session, not from a
   script of the project.
-* The base and the ECO revision were not signed off again. Their layouts
-  were rebuilt from an empty build folder with the flow of this run's
-  commits, and their final DEFs equal those of release 1.1 byte for
-  byte, so their records still describe them, but their record checks
-  were not run.
-* Release 1.2 (``make signoff SIGNOFF_FLAGS=--release`` of all three
-  levels on a clean checkout, then the hand-off targets) was not run.
+* The base and the ECO revision were not signed off again in this run.
+  Their layouts were rebuilt from an empty build folder with the flow of
+  this run's commits, and their final DEFs equal those of release 1.1
+  byte for byte. Release 1.2 (run 009) then signed off all three
+  levels.

@@ -47,6 +47,10 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
+# Spare clusters stand on the rows once the taps are in, fixed, ahead of
+# global placement.
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/spares.tcl
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------

@@ -31,6 +31,22 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from instances: $renamed"
 
 # ---------------------------------------------------------------------------
+# Spare cells free for the tree
+# ---------------------------------------------------------------------------
+
+# The tree builder keeps its cells clear of fixed ones, and the fixed
+# spare clusters cost the tree 360 more buffers and 7 ps of insertion.
+# They are freed here and fixed again at their places in post_cts.tcl.
+set ::spare_places {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend ::spare_places [$inst getName] [$inst getLocation] [$inst getOrient]
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "Spare cells freed for the tree: [expr {[llength $::spare_places] / 3}]"
+
+# ---------------------------------------------------------------------------
 # Macro clock pins
 # ---------------------------------------------------------------------------
 

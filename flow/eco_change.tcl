@@ -484,7 +484,7 @@ dict for {name value} $flops {
   set best ""
   set best_cost 0
   dict for {flop_name chain} $chain_of {
-    if {[dict get $lengths $chain] != $shortest} {
+    if {[dict get $lengths $chain] != $shortest || [string match spare_* $flop_name]} {
       continue
     }
     set flop [$block findInst $flop_name]

@@ -53,6 +53,42 @@ if {$reached != $flops} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells fixed again
+# ---------------------------------------------------------------------------
+
+# cts.tcl freed the spares for the tree builder, which keeps its cells
+# clear of fixed ones. They go back to their places, and the legalization
+# below moves whatever took them.
+foreach {name location orient} $::spare_places {
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus LOCKED
+}
+
+# A spare flip-flop must not sit on a leaf of the head-in and head-out
+# registers. The reset register stands alone in the spine, and a spare
+# may share its leaf.
+set port_flops [dict create]
+foreach pin [concat [get_fanout -from [get_ports {in_*}] -endpoints_only] \
+               [get_fanin -to [get_ports {out_*}] -startpoints_only]] {
+  dict set port_flops [get_full_name [$pin instance]] 1
+}
+set spare_flops 0
+foreach {name location orient} $::spare_places {
+  if {![string match *_dff* $name]} {
+    continue
+  }
+  incr spare_flops
+  foreach iterm [[[[$block findInst $name] findITerm CLK] getNet] getITerms] {
+    if {[dict exists $port_flops [[$iterm getInst] getName]]} {
+      error "post_cts: spare $name shares its clock leaf with port register [[$iterm getInst] getName]"
+    }
+  }
+}
+puts "Spares fixed again: [expr {[llength $::spare_places] / 3}] cells, $spare_flops flip-flops off the port registers' leaves"
+
+# ---------------------------------------------------------------------------
 # Macro clock pins
 # ---------------------------------------------------------------------------
 
@@ -155,6 +191,14 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Repair at both corners
 # ---------------------------------------------------------------------------
+
+# The spare flip-flops are on their leaves now, and repair may no more
+# touch them than the spare gates.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 repair_timing_helper
 detailed_placement

@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
       incr slvt
     }
     set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [string match BUF* [$master getName]] && [[$output getNet] getSigType] eq "CLOCK"} {
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match BUF* [$master getName]] &&
+        [[$output getNet] getSigType] eq "CLOCK"} {
       incr clock_buffers
     }
   }

@@ -130,7 +130,7 @@ write_def = DEF_DB=$(ORFS_RESULTS)/$(1).odb DEF_OUT=$(DEFS)/$(1).def \
 
 # Floorplan: outline, pins, scan flops, macros and taps
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha $(CONFIG_FILES) flow/outline.tcl flow/geometry.tcl \
-  flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl $(FUNC_SDC),$(ORFS) $(FLOW_LEFS)))
+  flow/pins.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/spares.tcl $(FUNC_SDC),$(ORFS) $(FLOW_LEFS)))
 
 $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/floorplan.sha $(SYNTH_DIR)/brambling.v
 	rm -rf $(ORFS_WORK) $(FLOW_BUILD)/logs && mkdir -p $(DEFS) $(REPORTS)
@@ -391,13 +391,19 @@ signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVEL
 # Pictures
 # ---------------------------------------------------------------------------
 
-# The committed pictures are made small from the stages' own: the routed
-# layout for the README, and the global route congestion of the clock
-# tree stage's DEF for the run record.
-LAYOUT_PICTURE ?= doc/layout.png
+# The committed pictures are made small: the routed layout with its spare
+# clusters marked for the README, and the global route congestion of the
+# clock tree stage's DEF for the run record.
+LAYOUT_PICTURE     ?= doc/layout.png
+LAYOUT_PICTURE_DEF ?= $(FINAL_DIR)/brambling.def
 
 layout-picture: $(FINAL_DIR)/brambling.gds
-	convert $(REPORTS)/final/layout.png -resize 640x -colors 32 -strip PNG8:$(LAYOUT_PICTURE)
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(LAYOUT_PICTURE_DEF) PICTURE_OUT=$(LAYOUT_PICTURE_DEF:.def=_spares.png) \
+	  PICTURE_FRAMES=$(LAYOUT_PICTURE_DEF:.def=_frames.txt) $(PICTURE_RUN) flow/picture_spares.tcl > $(LAYOUT_PICTURE_DEF:.def=_picture.log) 2>&1 \
+	  || { tail -5 $(LAYOUT_PICTURE_DEF:.def=_picture.log); exit 1; }
+	grep '^Picture:' $(LAYOUT_PICTURE_DEF:.def=_picture.log)
+	convert $(LAYOUT_PICTURE_DEF:.def=_spares.png) -fill none -strokewidth 5 -draw "$$(tr "\n" " " < $(LAYOUT_PICTURE_DEF:.def=_frames.txt))" \
+	  -resize 640x -colors 32 -strip PNG8:$(LAYOUT_PICTURE)
 
 congestion-picture: $(DEFS)/4_cts.def
 	mkdir -p $(REPORTS)/grt

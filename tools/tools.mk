@@ -37,6 +37,17 @@ synthesize_patch = gatesyn --top $(1) $(addprefix --lib ,$(FLOW_LIBS)) --threads
 
 SYNTH_EFFORT ?= medium
 
+# $(call synthesize_spare_patch,TOP,OUT,SOURCES,SDC): an ECO's logic mapped
+# onto the masters of the spare cells alone, from SPARE_LIBS, with every
+# other cell of those libraries barred
+open_paren := (
+SPARE_DONT_USE = $(filter-out $(SPARE_MASTERS),$(shell zcat -f $(SPARE_LIBS) | \
+  grep -o '^ *cell *[$(open_paren)] *"*[A-Za-z0-9_]*' | sed 's/.*[$(open_paren)] *"*//' | sort -u))
+
+synthesize_spare_patch = gatesyn --top $(1) $(addprefix --lib ,$(SPARE_LIBS)) --threads $(FLOW_THREADS) \
+  $(foreach cell,$(SPARE_DONT_USE),--dont-use $(cell)) --sdc $(4) --same-polarity -o $(2) $(3) > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+
 # Flip-flops come from the first threshold only, and only those with a
 # scan twin: DFFHQx4 has none, nor do the latches, the negative-edge and
 # the asynchronous set and reset flip-flops.

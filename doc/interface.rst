@@ -501,3 +501,110 @@ In the base revision the same head gets no cause from a default entry, so
 its verdict is decided by the next cause in byte order, or is forward with
 reason 0 when there is none. Latency, throughput, ports and the
 configuration commands are the same in both revisions.
+
+12 Metal-only ECO revision
+==========================
+
+12.1 Control register
+---------------------
+
+The metal-only ECO revision ``brambling_meco`` is the base revision with
+one control register, ``hbh_trap``, which sets the action of reason 6 (a
+hop-by-hop header not at byte 40). RFC 8200, section 4, has a node answer
+a Next Header value of 0 in any header but the IPv6 header with an ICMPv6
+Parameter Problem message, which only the host can send. With
+``hbh_trap`` set, such heads are trapped to the host instead of dropped. Everything else is as
+in the base revision, and the ECO revision of section 11 does not have the
+register.
+
+The register is given in the following table.
+
+=====  =====  ===  ============  =====  ========================================
+Table  Entry  Bit  Name          Reset  Function
+=====  =====  ===  ============  =====  ========================================
+6      0      0    ``hbh_trap``  0      action of reason 6, drop at 0 as in the
+                                        base revision, trap at 1
+=====  =====  ===  ============  =====  ========================================
+
+With ``hbh_trap`` at 1, a verdict with reason 6 has action 2 (trap). Its
+reason stays 6, and its protocol, offset and header map do not change.
+Verdicts with any other reason are not affected.
+
+12.2 Access
+-----------
+
+The register is written and read with the configuration packets of
+section 7. The commands on table 6 and above are given in the following
+table.
+
+=================================  ==============================================
+Command                            Outcome
+=================================  ==============================================
+write of table 6, entry 0          ``hbh_trap`` takes bit 0 of lane 8, and the
+                                   other data bits are ignored
+read of table 6, entry 0           lane 8 bit 0 holds ``hbh_trap``, and the other
+                                   bits of lanes 8 to 15 are zero
+write of table 6, entry 1 to 255   nothing
+read of table 6, entry 1 to 255    lanes 8 to 15 are zero
+any command on table 7 to 255      nothing, and a read returns zero, as in
+                                   section 7.1
+=================================  ==============================================
+
+As in section 7.2, ``in_config`` on a head of more than one beat executes
+no command, so such a head never writes the register.
+
+12.3 Timing
+-----------
+
+A beat that is on head-in in cycle *c* is on head-out in cycle *c* + 14.
+The cycles in which the register changes and is read are given in the
+following table.
+
+=========================================  ==================================
+Event                                      Cycle
+=========================================  ==================================
+a write of ``hbh_trap`` is on head-in      *w*
+``hbh_trap`` holds the written value       from *w* + 11 on
+a read of table 6, entry 0, is on head-in  *r*
+the read takes ``hbh_trap``                *r* + 11
+a head's last beat is on head-in           *l*
+the head's verdict takes ``hbh_trap``      *l* + 13
+the verdict is on head-out                 *l* + 14
+=========================================  ==================================
+
+A write therefore takes effect from the cycle after its beat's lookup
+stage, as a table write does, and a read returns the value of every write
+that entered before it. Each head takes the bit once, where its verdict
+enters the head-out register, in the cycle before the verdict leaves. The
+beat that holds the reason-6 cause does not matter, so a head of four
+beats whose cause lies in beat 0 takes the bit at *l* + 13 like any other.
+A head therefore sees every write whose beat entered up to 2 cycles after
+its last beat, which differs from the table lookups of section 8.
+
+12.4 Ordering
+-------------
+
+The cases in which a head, a read and a write of ``hbh_trap`` meet are
+given in the following table, with the write on head-in in cycle *w* and
+the head's last beat in cycle *l*.
+
+====================================================  ===================================
+Requests                                              Outcome
+====================================================  ===================================
+a write, then a head with *l* > *w*                   the head sees the new value
+a head with *l* = *w* - 1 or *w* - 2, then a write    the head sees the new value
+a head with *l* <= *w* - 3, then a write              the head sees the old value
+a write, then a read of table 6, entry 0              the read returns the new value,
+                                                      from the next cycle on
+two writes                                            the later one stays, and a head
+                                                      sees the last write with
+                                                      *w* <= *l* + 2
+====================================================  ===================================
+
+12.5 Reset
+----------
+
+The reset of section 9 sets ``hbh_trap`` to 0, so every head and read
+accepted after it sees 0 until a write sets the bit again. Whether a
+write still in the pipeline at the reset takes effect is not specified,
+as for the tables.

@@ -16,6 +16,8 @@ all: bench
 include mk/flow.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/meco.mk
+include mk/meco_layout.mk
 include mk/proof.mk
 include mk/grade.mk
 

@@ -1,0 +1,395 @@
+# ===========================================================================
+# meco.tcl   Metal-only change on the base revision's spare cells
+# ===========================================================================
+
+# Each cell of the netlist patch takes a free spare of its kind near the
+# pins that it joins. Spare inputs leave their tie nets, base D pins move
+# to the patch's outputs, and only the nets whose pins changed are routed
+# again. No cell is added, removed, moved or resized.
+
+read_db $::env(MECO_BASE_DB)
+
+set block [ord::get_db_block]
+set out   $::env(MECO_REPORT_DIR)
+file mkdir $out
+set log [open $out/meco.log w]
+
+proc note {text} {
+  puts $::log $text
+  puts $text
+}
+
+# ---------------------------------------------------------------------------
+# Base registers and spares
+# ---------------------------------------------------------------------------
+
+set registers [dict create]
+set spares    [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^spare_[0-9]+_[0-9]+_([a-z]+)[0-9]+$} $name -> kind]} {
+    dict set spares $name [list $kind $inst]
+    continue
+  }
+  set cut [string first "\$" $name]
+  if {$cut > 0 && [[$inst getMaster] isSequential]} {
+    dict lappend registers [string range $name 0 [expr {$cut - 1}]] $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1} {
+    error "meco: no single base flip-flop for register $name"
+  }
+  return [lindex [dict get $::registers $name] 0]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A spare is free while every input is on its cluster's tie net
+proc tie_net {inst} {
+  set name [$inst getName]
+  regexp {^(spare_[0-9]+_[0-9]+)_} $name -> prefix
+  return [$::block findNet ${prefix}_low]
+}
+
+proc is_free {inst} {
+  set low [tie_net $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match SDFH* [[$inst getMaster] getName]] || $pin eq "D"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set free [dict create]
+dict for {name entry} $spares {
+  lassign $entry kind inst
+  if {$kind ne "tie" && [is_free $inst]} {
+    dict lappend free $kind $inst
+  }
+}
+note "Free spares: [join [lmap kind [lsort [dict keys $free]] {format "%s %d" $kind [llength [dict get $free $kind]]}] {, }]"
+
+# ---------------------------------------------------------------------------
+# Netlist patch
+# ---------------------------------------------------------------------------
+
+# The patch is a flat netlist of the spares' masters, one instance per
+# statement, with a plain flip-flop for each spare one.
+set kinds {
+  NAND2x1_ASAP7_75t_L nand  NOR2x1_ASAP7_75t_L nor  INVx2_ASAP7_75t_L inv
+  BUFx2_ASAP7_75t_L buf  BUFx4_ASAP7_75t_L buf  AOI22x1_ASAP7_75t_L aoi
+  OAI22x1_ASAP7_75t_L oai  XOR2x2_ASAP7_75t_L xor  XNOR2x2_ASAP7_75t_L xnor
+  DFFHQNx1_ASAP7_75t_L dff
+}
+
+set text [read [open $::env(MECO_PATCH_NETLIST)]]
+regsub -all {//[^\n]*} $text {} text
+regsub -all {/\*.*?\*/} $text {} text
+set cells {}
+set aliases [dict create]
+foreach statement [split [string map {";" "\x01"} $text] "\x01"] {
+  set statement [string trim [regsub -all {\s+} $statement " "]]
+  if {[regexp {^assign (\S+) = (\S+)$} $statement -> left right]} {
+    dict set aliases [string map {\\ ""} $left] [string map {\\ ""} $right]
+    continue
+  }
+  if {![regexp {^(\S+) (\\?\S+) \((.*)\)$} $statement -> master name body]} {
+    continue
+  }
+  if {![dict exists $kinds $master]} {
+    if {[lsearch {module input output wire endmodule} $master] < 0} {
+      error "meco: the patch uses $master, which has no spare"
+    }
+    continue
+  }
+  set pins {}
+  foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $body] {
+    dict set pins $pin [string map {\\ "" " " ""} $net]
+  }
+  lappend cells [list $name $master $pins]
+}
+note "Patch: [llength $cells] cells"
+
+# ---------------------------------------------------------------------------
+# Ports of the patch on the base netlist
+# ---------------------------------------------------------------------------
+
+# Map lines: port[bit] kind register. qn reads the register's QN net, d
+# as an input reads the net now on its D pin, and d as an output drives
+# that D pin in place of it.
+set port_nets [dict create]
+set d_outputs [dict create]
+set outputs {}
+regsub -all {//[^\n]*} $text {} header
+foreach {- direction range names} [regexp -all -inline {(input|output)\s+(?:logic\s+|wire\s+)?(\[[0-9]+:[0-9]+\])?\s*([^;]+);} $header] {
+  if {$direction eq "output"} {
+    foreach port [split $names ", "] {
+      if {$port ne ""} {
+        lappend outputs $port
+      }
+    }
+  }
+}
+
+set map [open $::env(MECO_PATCH_MAP)]
+while {[gets $map line] >= 0} {
+  set line [string trim [regsub {#.*} $line ""]]
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    error "meco: map line '$line' is not port, kind and register"
+  }
+  lassign $line port kind name
+  set base [regsub {\[[0-9]+\]$} $port ""]
+  set inst [register $name]
+  switch $kind {
+    qn {
+      dict set port_nets $port [[$inst findITerm QN] getNet]
+    }
+    d {
+      if {[lsearch $outputs $base] >= 0} {
+        dict set d_outputs $port $inst
+      } else {
+        dict set port_nets $port [[$inst findITerm D] getNet]
+      }
+    }
+    default {
+      error "meco: map line '$line' has kind $kind, not qn or d"
+    }
+  }
+}
+close $map
+
+# ---------------------------------------------------------------------------
+# Choice of spares
+# ---------------------------------------------------------------------------
+
+# A cell goes to the nearest free spare of its kind from the centre of
+# the base pins that it joins, and then once more from the centre of all
+# its pins, the other patch cells' included.
+proc resolve {net} {
+  while {[dict exists $::aliases $net]} {
+    set net [dict get $::aliases $net]
+  }
+  return $net
+}
+
+proc anchor_points {cell} {
+  lassign $cell name master pins
+  set points {}
+  dict for {pin net} $pins {
+    set net [resolve $net]
+    if {[dict exists $::port_nets $net]} {
+      foreach iterm [[dict get $::port_nets $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend points [centre [$iterm getInst]]
+        }
+      }
+    }
+    if {[dict exists $::d_outputs $net]} {
+      lappend points [centre [dict get $::d_outputs $net]]
+    }
+    foreach other $::cells {
+      if {[lindex $other 0] eq $name || ![dict exists $::chosen [lindex $other 0]]} {
+        continue
+      }
+      if {[lsearch [lmap n [dict values [lindex $other 2]] {resolve $n}] $net] >= 0} {
+        lappend points [centre [dict get $::chosen [lindex $other 0]]]
+      }
+    }
+  }
+  return $points
+}
+
+proc nearest {kind points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set x [expr {$sum_x / max(1, [llength $points])}]
+  set y [expr {$sum_y / max(1, [llength $points])}]
+  set best ""
+  set best_distance 1e30
+  foreach inst [dict get $::free $kind] {
+    lassign [centre $inst] sx sy
+    set distance [expr {hypot($sx - $x, $sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "meco: no free spare of kind $kind"
+  }
+  return $best
+}
+
+proc take {kind inst} {
+  set list [dict get $::free $kind]
+  dict set ::free $kind [lsearch -all -inline -not -exact $list $inst]
+}
+
+set chosen [dict create]
+foreach pass {base all} {
+  foreach cell $cells {
+    lassign $cell name master pins
+    set kind [dict get $kinds $master]
+    if {[dict exists $chosen $name]} {
+      dict lappend free $kind [dict get $chosen $name]
+      dict unset chosen $name
+    }
+    set points [anchor_points $cell]
+    if {$pass eq "base" && [llength $points] == 0} {
+      set points [list [list [expr {[[$block getCoreArea] xMax] / 2}] [expr {[[$block getCoreArea] yMax] / 2}]]]
+    }
+    set inst [nearest $kind $points]
+    take $kind $inst
+    dict set chosen $name $inst
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Snapshot of every net
+# ---------------------------------------------------------------------------
+
+proc net_signature {net} {
+  lsort [lmap iterm [$net getITerms] {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Nets of the patch
+# ---------------------------------------------------------------------------
+
+# A spare flip-flop's QN net is a stage of its scan chain already, so the
+# patch's net on it joins that net.
+set nets [dict create]
+foreach cell $cells {
+  lassign $cell name master pins
+  if {[dict get $kinds $master] eq "dff"} {
+    dict set nets [resolve [dict get $pins QN]] [[[dict get $chosen $name] findITerm QN] getNet]
+  }
+}
+
+proc patch_net {net} {
+  set net [resolve $net]
+  if {[dict exists $::port_nets $net]} {
+    return [dict get $::port_nets $net]
+  }
+  if {![dict exists $::nets $net]} {
+    set name "meco_[string map {[ _ ] "" . _} $net]"
+    set created [odb::dbNet_create $::block $name]
+    if {$created eq "NULL"} {
+      error "meco: net $name exists already"
+    }
+    dict set ::nets $net $created
+  }
+  return [dict get $::nets $net]
+}
+
+# The spares and their tie nets are dont_touch, which holds off repair
+# and this stage alike, so it is lifted while they are rewired.
+foreach inst [dict values $chosen] {
+  $inst setDoNotTouch 0
+  [tie_net $inst] setDoNotTouch 0
+}
+
+foreach cell $cells {
+  lassign $cell name master pins
+  set inst [dict get $chosen $name]
+  dict for {pin net} $pins {
+    if {[dict get $kinds $master] eq "dff" && $pin eq "CLK"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "meco: [$inst getName] has no pin $pin"
+    }
+    if {[string match "1'*1" $net]} {
+      error "meco: $name takes a constant 1, which no spare ties"
+    }
+    if {$net in {1'b0 1'h0}} {
+      $iterm disconnect
+      $iterm connect [tie_net $inst]
+      continue
+    }
+    if {[dict get $kinds $master] eq "dff" && $pin eq "QN"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [patch_net $net]
+  }
+  note [format "spare  %-28s %-22s for %s" [$inst getName] [[$inst getMaster] getName] $name]
+}
+
+foreach inst [dict values $chosen] {
+  $inst setDoNotTouch 1
+  [tie_net $inst] setDoNotTouch 1
+}
+
+dict for {port inst} $d_outputs {
+  set d [$inst findITerm D]
+  set old [[$d getNet] getName]
+  $d disconnect
+  $d connect [patch_net $port]
+  note [format "rewired  %s/D from %s to %s" [$inst getName] $old [[$d getNet] getName]]
+}
+
+# ---------------------------------------------------------------------------
+# Routing of the changed nets
+# ---------------------------------------------------------------------------
+
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    error "meco: clock net $name would be routed again"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend touched $name
+}
+set touched_file [open $out/touched_nets.txt w]
+foreach name [lsort $touched] {
+  puts $touched_file $name
+  note "net  $name"
+}
+close $touched_file
+note "Spares used: [dict size $chosen]"
+note "Nets changed: [llength $touched]"
+
+global_route -end_incremental
+detailed_route -output_drc $out/meco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+global_connect
+check_placement -verbose
+
+close $log
+write_db $::env(MECO_DB_OUT)

@@ -64,12 +64,14 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 # Stamps
 # ---------------------------------------------------------------------------
 
-# $(call stamp,STAGE,FILES,WORDS)
+# $(call stamp,STAGE,FILES,WORDS). Each make writes its own temporary
+# file, so that two makes that read one level at once cannot see the
+# other's half-written hash and take the inputs for changed.
 define stamp
 $(STAMPS)/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } | sha256sum | cut -d' ' -f1 > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 FORCE:

@@ -416,3 +416,23 @@ congestion-picture: $(DEFS)/4_cts.def
 	convert $(REPORTS)/grt/congestion.png -resize 800x -colors 64 -strip PNG8:runs/congestion.png
 
 .PHONY: layout-picture congestion-picture
+
+# ---------------------------------------------------------------------------
+# Endpoint classes
+# ---------------------------------------------------------------------------
+
+# Worst setup slack at SS of each class of endpoint in the final layout,
+# for the run records. The revisions made on the base's database give
+# their own CLASS_DB and CLASS_DIR.
+CLASS_DB  ?= $(ORFS_RESULTS)/6_final.odb
+CLASS_DIR ?= $(REPORTS)/classes
+
+classes: $(FINAL_DIR)/brambling.gds
+	mkdir -p $(CLASS_DIR)
+	REPORT_DIR=$(CLASS_DIR) REPORT_SDC=$(FUNC_SDC) REPORT_DB=$(CLASS_DB) REPORT_WIRES=extracted \
+	  SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" TYPICAL_LIBS="$(call corner_libs,TT)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) flow/report_classes.tcl > $(CLASS_DIR)/classes.log 2>&1 \
+	  || { tail -5 $(CLASS_DIR)/classes.log; exit 1; }
+	cat $(CLASS_DIR)/classes.txt
+
+.PHONY: classes

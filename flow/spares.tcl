@@ -38,7 +38,7 @@ set tie_master     TIELOx1_ASAP7_75t_L
 # A grid of ten columns and five rows over the core, the spine at twice
 # its density, gate-only clusters in the port band and one in each table
 # channel. A grid point that falls on a macro or its halo moves sideways
-# to the nearest free place.
+# to the nearest free place within 12 um, or is left out.
 set core_lx [dict get $plan core_lx]
 set core_ly [dict get $plan core_ly]
 set core_ux [dict get $plan core_ux]
@@ -118,7 +118,7 @@ foreach y {12.0 37.0 58.0 80.0 110.0} {
       continue
     }
     set found {}
-    for {set step 0} {$step <= 16 && $found eq ""} {incr step} {
+    for {set step 0} {$step <= 24 && $found eq ""} {incr step} {
       foreach side {1 -1} {
         set candidate [expr {$x + $side * $step * 0.5}]
         if {![blocked $candidate $y] && ![in_spine $candidate]} {

@@ -20,6 +20,7 @@ include mk/meco.mk
 include mk/meco_layout.mk
 include mk/proof.mk
 include mk/grade.mk
+include mk/spares.mk
 
 # ---------------------------------------------------------------- function
 bench:
@@ -42,9 +43,11 @@ eco-function: eco-source
 # Every step runs even when an earlier one fails, so that one landing shows
 # every failure. The speed grade's steps run beside the base's, at a
 # thread count of their own, and the last line counts both lanes.
-CI_STEPS := function eco-function flow-ci reset-xcheck reset-xcheck-test scan-shift scan-shift-test \
-            check-slvt check-slvt-test eco-count-test eco-clock-leaves-test mutant-proofs mutant-proofs-test
-CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow-ci-1250
+CI_STEPS := function eco-function flow-ci spare-report-place check-floorplan-spares-test reset-xcheck \
+            reset-xcheck-test scan-shift scan-shift-test check-slvt check-slvt-test eco-count-test \
+            eco-clock-leaves-test mutant-proofs mutant-proofs-test
+CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow-ci-1250 spare-report-place-1250 \
+                    meco-function meco-map-check-test meco-routes-test spare-report-test clock-arrival-test
 CI_GRADE_THREADS := 4
 
 ci:
@@ -75,6 +78,6 @@ ci-lane:
 .PHONY: ci-lane
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/handoff $(BUILD)/proof
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/meco $(BUILD)/handoff $(BUILD)/proof
 
 include mk/handoff.mk

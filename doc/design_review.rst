@@ -746,3 +746,100 @@ difference at frame 240, and a rerun of the same job that asked for its
 trace reported no trace and no answer. That job's input mask was
 stricter than the design allows, so the difference was probably real, but
 it shows that a real difference can also end without an answer.
+
+8 Review of the spare cells and metal-only ECO plan
+===================================================
+
+The plan's section 14 (spare cells in every level, and the metal-only ECO
+revision ``brambling_meco`` with the control register ``hbh_trap``) was
+reviewed with the specification, the whole plan and the built design's
+documents and RTL. The faults found and their fixes are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - Read inside the verdict merge, reason 6 comes from the merge's own
+       output and the action is replaced behind it, on a path like the
+       one that cost 203 ps in an earlier ECO case, and a metal-only
+       change can add no buffer. The chain-cause branch merges on the
+       beat that holds the cause, up to three cycles before the last
+       beat, so heads would read the bit in different cycles, and a head
+       that entered before a write could see the new value.
+     - The bit is read once for each head at the input of the head-out
+       verdict register, where the action of a verdict whose reason (from
+       the rank-12 verdict register) is 6 is replaced. The specification
+       (interface, section 12.3 and 12.4) gives the read at *l* + 13 and
+       an ordering row for heads whose last beat entered up to two cycles
+       before the write.
+     - Sign-off setup at SS on the action bits (``out_verdict[31:30]``)
+       in ``brambling_meco``'s run. The revision's bench cases: a
+       four-beat head with its reason-6 cause in beat 0 and a write
+       entering mid-head, and one-beat heads one, two and three cycles
+       ahead of a write (``meco/tb.patch``), and its mutants.
+   * - M2
+     - high
+     - The built decoder folds every table number above 5 to 7 at rank 9,
+       so a 15-gate change could only decode the folded 7. Writes to
+       tables 7, 14, 134 or 255 at entry 0 would then set the bit and read
+       it back, and every listed test would still pass.
+     - Table 6 is decoded exactly from the raw table byte at rank 8, with
+       a rank-9 flag and a rank-10 read flag (``meco/rtl.patch``). The
+       change takes 38 gates and 3 flip-flops, 41 spares in all.
+     - The bench's writes and reads of tables 7, 14, 134 and 255 at entry
+       0, which must leave the bit alone and read zero. The metal-only
+       stage's count of spares used (41, against 60 at most).
+   * - M3
+     - medium
+     - Spares add about 100 clock sinks and every level's tree is built
+       again. Only the grade was held to an arrival, and against the
+       freshly built base, so a shift common to both would pass while the
+       chip's clock advance and the neighbours' budgets assume release
+       1.2's arrival. The metal-only route could also move clock wires
+       that the frozen tree check does not see.
+     - Every level's mean port-register clock arrival stays within 10 ps
+       of release 1.2's base figures (316.7 ps at SS, 186.9 ps at FF). The
+       metal-only stage refuses to route a clock net, and its views match
+       the base's at every port but the action bits within 1 ps.
+     - ``make clock-arrival`` over the four levels against the recorded
+       figures, which refuses port registers 11 ps late at SS
+       (``clock-arrival-test``). ``make meco-routes``, which lists every
+       net whose routing differs from the base's and refuses a rerouted
+       clock net (``meco-routes-test``). The views' comparison of the
+       metal-only revision with the base's (``handoff-meco-compare``).
+   * - M4
+     - medium
+     - With no cluster in the port-register band or the table channels,
+       the port register of ``out_data[64]`` lies at least 33 um from any
+       spare, and cells at the foot of a table channel about 25 um, while
+       these regions hold the read reply, the table capture and all 1,120
+       port registers.
+     - Gate-only clusters (no flip-flop, so that the port registers'
+       clock leaves keep their sinks) in the port band and in each table
+       channel. The channel's cells fill it from the core's edge to the
+       tables' top, so its cluster stands at half its height rather than
+       at the north end. The bound is stated for each region: 20 um in the
+       rows and the spine, 25 um in the port band and the channels.
+     - ``make spare-report`` for each level, which gives the largest
+       distance of each kind and region against its bound and checks that
+       the final spares are those placed. Its test refuses a layout with
+       a cluster removed and a spare resized (``spare-report-test``).
+   * - M5
+     - low
+     - Spares placed before global placement take about 100 to 200 um2 of
+       a die fixed at the base's coordinates, so every level starts at
+       48.3 to 48.6% while the floorplan check, which reads the
+       synthesized netlist, still prints 47.99% for the grade.
+     - The 48% bound is a figure of the synthesized netlist. The placed
+       start with the spares is reported beside it for every level, and
+       the spares may take at most 1% of the core.
+     - The floorplan check's two figures (``check-floorplan``), which
+       refuse four times the spare set (``check-floorplan-spares-test``).

@@ -13,7 +13,7 @@ GRADE_CHECKS  := build/checks/$(GRADE)
 GRADE_MAKE     = $(MAKE) --no-print-directory LEVEL=$(GRADE) CHECK_BUILD=$(GRADE_CHECKS)
 
 GRADE_STAGES  := synth floorplan pdn place cts grt route eco final equivalence early \
-                 check-floorplan classes
+                 check-floorplan classes spare-report-place
 GRADE_CHECKS_OWN := scan-shift check-slvt
 
 # ---------------------------------------------------------------------------

@@ -100,6 +100,29 @@ if {$fixed_die eq ""} {
   verdict start_utilization [expr {$start <= 48.0}] [format "%.2f%% of the fixed core at synthesis, 48%% at most" $start]
 }
 
+# The spares stand on the rows before global placement, so the placed
+# start is the synthesized netlist's with their area added.
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+_[a-z]+[0-9]+$} [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr spare_count
+  }
+}
+set spare_share  [expr {100.0 * $spare_area / $core_area}]
+set placed_start [expr {100.0 * ($start_area + $spare_area) / $core_area}]
+if {$spare_count == 0} {
+  verdict spare_area 0 "no spare cells"
+  verdict placed_start 0 "no spare cells"
+} else {
+  verdict spare_area [expr {$spare_share <= 1.0}] \
+    [format "%.2f%% of the core in %d spares (%.1f um2), 1%% at most" $spare_share $spare_count $spare_area]
+  verdict placed_start [expr {$placed_start <= 48.7}] \
+    [format "%.2f%% of the core with the spares, %.2f%% at synthesis, 48.7%% at most" $placed_start $start]
+}
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------

@@ -47,7 +47,8 @@ CI_STEPS := function eco-function flow-ci spare-report-place check-floorplan-spa
             reset-xcheck-test scan-shift scan-shift-test check-slvt check-slvt-test eco-count-test \
             eco-clock-leaves-test mutant-proofs mutant-proofs-test
 CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow-ci-1250 spare-report-place-1250 \
-                    meco-function meco-map-check-test meco-routes-test spare-report-test clock-arrival-test
+                    meco-function meco-map-check-test meco-routes-test spare-report-test clock-arrival-test \
+                    clock-advance-test
 CI_GRADE_THREADS := 4
 
 ci:
@@ -81,3 +82,4 @@ clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/checks $(BUILD)/ci $(BUILD)/eco $(BUILD)/meco $(BUILD)/handoff $(BUILD)/proof
 
 include mk/handoff.mk
+include mk/advance.mk

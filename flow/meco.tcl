@@ -170,6 +170,75 @@ while {[gets $map line] >= 0} {
 }
 close $map
 
+# A register's QN net often drives a buffer tree, and a long wire from the
+# register itself would load a path that has little slack (the reset's
+# QN took 17 ps off the reset paths so). Each patch pin therefore takes
+# the nearest net of that tree with the QN net's polarity: behind buffers
+# or pairs of inverters, up to six cells deep.
+proc copies {net} {
+  set found [list $net]
+  set frontier [list [list $net 0 0]]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier entry]
+    lassign $entry current inverted depth
+    if {$depth >= 6} {
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match spare_* [$inst getName]] || ![regexp {^(BUF|INV)x} $master -> kind]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set next_inverted [expr {$inverted ^ ($kind eq "INV")}]
+      if {!$next_inverted} {
+        lappend found $output
+      }
+      lappend frontier [list $output $next_inverted [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+set port_copies [dict create]
+dict for {port net} $port_nets {
+  dict set port_copies $port [copies $net]
+}
+
+proc driver_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre [$iterm getInst]]
+    }
+  }
+  return {}
+}
+
+proc nearest_copy {port inst} {
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach net [dict get $::port_copies $port] {
+    set point [driver_centre $net]
+    if {$point eq ""} {
+      continue
+    }
+    set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # ---------------------------------------------------------------------------
 # Choice of spares
 # ---------------------------------------------------------------------------
@@ -190,11 +259,14 @@ proc anchor_points {cell} {
   dict for {pin net} $pins {
     set net [resolve $net]
     if {[dict exists $::port_nets $net]} {
-      foreach iterm [[dict get $::port_nets $net] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend points [centre [$iterm getInst]]
+      set nearest {}
+      foreach copy [dict get $::port_copies $net] {
+        set point [driver_centre $copy]
+        if {$point ne ""} {
+          lappend nearest $point
         }
       }
+      lappend points {*}$nearest
     }
     if {[dict exists $::d_outputs $net]} {
       lappend points [centre [dict get $::d_outputs $net]]
@@ -337,7 +409,17 @@ foreach cell $cells {
       continue
     }
     $iterm disconnect
-    $iterm connect [patch_net $net]
+    set resolved [resolve $net]
+    if {[dict exists $port_copies $resolved]} {
+      set copy [nearest_copy $resolved $inst]
+      $iterm connect $copy
+      if {$copy ne [dict get $port_nets $resolved]} {
+        note [format "tap    %-28s %s on %s, a copy of %s" [$inst getName] $pin [$copy getName] \
+          [[dict get $port_nets $resolved] getName]]
+      }
+    } else {
+      $iterm connect [patch_net $net]
+    }
   }
   note [format "spare  %-28s %-22s for %s" [$inst getName] [[$inst getMaster] getName] $name]
 }
@@ -376,6 +458,7 @@ foreach net [$block getNets] {
   }
   lappend touched $name
 }
+set touched_sorted [lsort $touched]
 set touched_file [open $out/touched_nets.txt w]
 foreach name [lsort $touched] {
   puts $touched_file $name
@@ -385,9 +468,69 @@ close $touched_file
 note "Spares used: [dict size $chosen]"
 note "Nets changed: [llength $touched]"
 
+# The router moves sound wires to make way for the changed nets, clock
+# wires too, and neither dont_touch nor a seed keeps it off them. Every
+# clock net whose wires come within 20 um of a changed cell is therefore
+# held as special wiring, which the router treats as fixed, and gets its
+# own wire back after the route.
+set margin [expr {20 * [$block getDefUnits]}]
+set region_lx 1e12
+set region_ly 1e12
+set region_ux -1e12
+set region_uy -1e12
+foreach name $touched {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set region_lx [expr {min($region_lx, [$box xMin] - $margin)}]
+    set region_ly [expr {min($region_ly, [$box yMin] - $margin)}]
+    set region_ux [expr {max($region_ux, [$box xMax] + $margin)}]
+    set region_uy [expr {max($region_uy, [$box yMax] + $margin)}]
+  }
+}
+
+set held_clocks {}
+set held_shapes 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set box [$wire getBBox]
+  if {[$box xMax] < $region_lx || [$box xMin] > $region_ux || [$box yMax] < $region_ly || [$box yMin] > $region_uy} {
+    continue
+  }
+  set special [odb::dbSWire_create $net FIXED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set via_box [$via getBBox]
+      odb::dbSBox_create $special $via [expr {[$shape xMin] - [$via_box xMin]}] [expr {[$shape yMin] - [$via_box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr held_shapes
+  }
+  odb::dbWire_detach $wire
+  $net setSpecial
+  lappend held_clocks $net $wire
+}
+note "Clock nets held as special wiring: [expr {[llength $held_clocks] / 2}] with $held_shapes shapes"
+
+
 global_route -end_incremental
 detailed_route -output_drc $out/meco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -first_nets $touched -verbose 1
+
+foreach {net wire} $held_clocks {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  $wire attach $net
+}
 global_connect
 check_placement -verbose
 

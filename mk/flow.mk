@@ -368,10 +368,11 @@ final: $(FINAL_DIR)/brambling.gds
 # project's own checks of that level. Every step runs, and the target
 # fails if one of them failed. SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_LEVELS  ?= brambling brambling_eco brambling_1250
-BASE_OWN_CHECKS := reset-xcheck scan-shift check-slvt
+SIGNOFF_LEVELS  ?= brambling brambling_eco brambling_1250 brambling_meco
+BASE_OWN_CHECKS := reset-xcheck scan-shift check-slvt spare-report
 
-signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVELS)),final-1250)
+signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVELS)),final-1250) \
+  $(if $(filter brambling_meco,$(SIGNOFF_LEVELS)),meco-layout meco-synth)
 	@failed=0; steps=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  steps=$$((steps + 1)); \
@@ -379,6 +380,7 @@ signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVEL
 	  case $$level in \
 	    brambling)     checks="$(BASE_OWN_CHECKS)"; extra="CHECK_DEF=$(FINAL_DIR)/brambling.def" ;; \
 	    brambling_eco) checks="$(ECO_OWN_CHECKS)"; extra="" ;; \
+	    brambling_meco) checks="$(MECO_OWN_CHECKS)"; extra="" ;; \
 	    *)             checks="$(GRADE_OWN_CHECKS)"; extra="" ;; \
 	  esac; \
 	  for check in $$checks; do \

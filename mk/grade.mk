@@ -104,9 +104,9 @@ bench-1250:
 # The released revisions' verdicts never read it. make signoff runs the
 # same checks after the grade's sign-off, with the comparison of its port
 # register clock arrival with the base's.
-GRADE_OWN_CHECKS := grade-scan-shift grade-check-slvt clock-arrival-1250
+GRADE_OWN_CHECKS := grade-scan-shift grade-check-slvt grade-spare-report clock-arrival-1250
 
-grade-scan-shift grade-check-slvt:
+grade-scan-shift grade-check-slvt grade-spare-report:
 	$(GRADE_MAKE) $(@:grade-%=%) CHECK_DEF=$(GRADE_BUILD)/final/brambling.def
 
 signoff-1250: final-1250
@@ -119,7 +119,7 @@ signoff-1250: final-1250
 	echo "signoff-1250: $$failed of $$steps steps failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff-1250 grade-scan-shift grade-check-slvt
+.PHONY: signoff-1250 grade-scan-shift grade-check-slvt grade-spare-report
 
 # ---------------------------------------------------------------------------
 # Sources

@@ -93,3 +93,19 @@ meco-routes-test:
 	@echo "MECO-ROUTES-TEST PASS: the check refused a rerouted clock net"
 
 .PHONY: meco-routes meco-routes-test
+
+meco-scan-shift: $(MECO_FINAL)/brambling.gds
+	$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(MECO_FINAL)/brambling.def CHECK_BUILD=$(MECO_CHECKS)
+
+meco-check-slvt: $(MECO_FINAL)/brambling.gds
+	$(MAKE) --no-print-directory check-slvt CHECK_DEF=$(MECO_FINAL)/brambling.def CHECK_BUILD=$(MECO_CHECKS)
+
+# The project's own checks of the revision. The arrival of every level's
+# port registers is compared here, once all four layouts stand. The
+# equivalence checker of the ECO revision's own check pairs no spare
+# flip-flop with the RTL's registers, which have other names, and ends
+# without an answer, so the sign-off's equivalence stands alone here.
+MECO_OWN_CHECKS := meco-reset-xcheck meco-scan-shift meco-check-slvt meco-map-check meco-routes meco-xor \
+                   spare-report-meco clock-arrival
+
+.PHONY: meco-scan-shift meco-check-slvt

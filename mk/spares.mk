@@ -169,3 +169,12 @@ meco-xor-test:
 	@echo "MECO-XOR-TEST PASS: the XOR refused the base's GDS with one cell moved"
 
 .PHONY: meco-xor meco-xor-test
+
+# The two revisions made on the base's database have no settings of their
+# own, so their spare reports read the base's.
+spare-report-eco spare-report-meco:
+	$(MAKE) --no-print-directory spare-report LEVEL=brambling_$(@:spare-report-%=%) FLOW_CONFIG=flow/config.mk
+
+ECO_OWN_CHECKS += spare-report-eco
+
+.PHONY: spare-report-eco spare-report-meco

@@ -5,18 +5,18 @@ brambling,bench_head_rate_mpps,595.24
 brambling,bench_verdict_latency_cycles,14
 brambling,bench_window_end_ns,3700.2
 brambling,bench_window_start_ns,676.2
-brambling,cell_area_um2,12577.5
+brambling,cell_area_um2,12826.8
 brambling,core_area_um2,32895.5
 brambling,die_area_um2,33732.4
 brambling,excepted_endpoints,0
 brambling,exceptions,9
-brambling,hold_slack_ns,0.005355
+brambling,hold_slack_ns,0.004854
 brambling,period_ns,0.84
-brambling,power_mw,175.626
-brambling,setup_slack_ns,0.022899
+brambling,power_mw,176.637
+brambling,setup_slack_ns,0.030375
 brambling,synth_cells,67452
-brambling,timed_endpoints,96387
-brambling,wire_length_um,731971
+brambling,timed_endpoints,96675
+brambling,wire_length_um,740025
 brambling_1250,bench_beat_rate_gbps,640
 brambling_1250,bench_cycles,4416
 brambling_1250,bench_head_rate_mpps,625

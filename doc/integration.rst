@@ -430,3 +430,105 @@ advance of the clock edge that section 2 gives for the base was not
 worked out again for the grade. Its port registers are clocked 7.6 ps
 later at SS and 4.9 ps later at FF than the base's, and the top should
 take the advance from the grade's views.
+
+11 Spare cells
+==============
+
+Every level carries 57 clusters of spare cells, 1,179 cells in all, for
+a later change in metal alone. They stand on the rows at the same places
+in every level, fixed before global placement, and no repair may resize,
+remove or use them. Each cluster is named by its place, and each cell is
+``spare_<column>_<row>_<kind><n>`` (``spare_11_14_nand2``, say). The
+clusters are marked on the layout pictures of the README. The contents of
+a cluster are given in the following table.
+
+==============  ==========================  ============  =============
+Kind            Cell                        Full cluster  Gates only
+==============  ==========================  ============  =============
+``dff``         ``SDFHx1_ASAP7_75t_L``      2             0
+``nand``        ``NAND2x1_ASAP7_75t_L``     4             4
+``nor``         ``NOR2x1_ASAP7_75t_L``      4             4
+``inv``         ``INVx2_ASAP7_75t_L``       2             2
+``buf``         ``BUFx2``, ``BUFx4`` (L)    2             2
+``aoi``         ``AOI22x1_ASAP7_75t_L``     2             2
+``oai``         ``OAI22x1_ASAP7_75t_L``     2             2
+``xor``         ``XOR2x2_ASAP7_75t_L``      1             1
+``xnor``        ``XNOR2x2_ASAP7_75t_L``     1             1
+``tie``         ``TIELOx1_ASAP7_75t_L``     1             1
+==============  ==========================  ============  =============
+
+The clusters stand on a grid of ten columns and five rows about 25 um
+apart, with the spine at twice that density. The port band and each of
+the three table channels get clusters of gates only, so that no spare
+flip-flop joins the port registers' clock leaves. The inventory by region
+and the largest distance from a standard cell to the nearest spare of each
+kind are given in the following table (``make spare-report``, identical in
+every level but for the cells that the metal-only revision uses).
+
+============  ========  ===========  =========  ==============  ======
+Region        Clusters  Flip-flops   Gates      Largest         Bound
+                                                distance
+============  ========  ===========  =========  ==============  ======
+Rows          36        72           648        19.5 um         20 um
+Spine         12        24           216        13.8 um         20 um
+Port band     6         0            108        21.6 um         25 um
+Channels      3         0            54         22.0 um         25 um
+============  ========  ===========  =========  ==============  ======
+
+Every input of a spare is on its cluster's tie net,
+``spare_<column>_<row>_low``, and every gate output is open. The spare
+flip-flops are scan flops in the 16 chains (959 and 960 flops a chain)
+and sinks of the ungated clock tree, on leaves that clock no port
+register. They have no reset: a change that needs one gates the block's
+registered reset with a spare gate. The spares take 0.44% of the core,
+and the placed start is 48.43% beside 47.99% of the synthesized netlist.
+
+A metal-only change is made as follows. The change is written as a patch
+of the RTL, of the model and of the testbench, and again as a small
+module on the base netlist's registers with a map of the registers that
+its ports read and drive (``meco/`` holds the first one). Synthesis maps
+that module onto the spare masters alone. The metal-only stage
+(``flow/meco.tcl``) then gives each of its cells the nearest free spare
+of its kind, takes the inputs off the tie nets, moves the base D pins
+that the change drives, and routes only the nets whose pins changed,
+with every nearby clock net held as fixed wiring. A pin that reads a
+register takes the nearest buffered copy of it, so that no loaded path
+gets a long wire. ``make meco-routes``, ``meco-xor`` and the sign-off's
+``[frozen]`` check hold the result to the base's layers below M1, its
+cells, places, clock tree, pins and outline.
+
+12 Metal-only ECO revision brambling_meco
+=========================================
+
+The metal-only revision ``brambling_meco`` is the base revision with the
+control register ``hbh_trap`` (Brambling-EHP interface specification,
+section 12). It can take the place of the base with no change to the
+chip's floorplan, and its masks below M1 are the base's. The register is
+given in the following table.
+
+==============  =====================================================
+Item            Value
+==============  =====================================================
+Address         table 6, entry 0, bit 0 of the configuration packets
+Reset           0, reason 6 drops as in the base revision
+Set             reason 6 traps, with reason 6
+Read            lane 8, bit 0 of a read of table 6, entry 0
+Write takes     from the cycle after the write's lookup stage
+effect
+Read per head   once, at *l* + 13, where *l* is the cycle of the head's
+                last beat on head-in
+==============  =====================================================
+
+The host should write ``hbh_trap`` after each reset, before the first
+head whose reason-6 verdict it wants trapped. A head sees a write whose
+beat entered up to two cycles after the head's last beat.
+
+The change took 41 spares (3 flip-flops, 17 NAND2, 15 NOR2 and 6
+inverters) of the 60 that the plan allows, and changed 83 nets: 38 new
+ones and 45 whose pins changed (the used clusters' tie nets, the nets
+that the spares now read, and the nets that left the D pins of
+``cfg_rdata[0]`` and ``out_verdict[31:30]``). The router also moved 6
+signal nets beside them, and no clock net. No cell was added, removed, resized or moved. The
+revision's timing views equal the base's at every port except
+``out_verdict[31:30]``, and its figures come from its own sign-off run,
+which the README names.

@@ -917,3 +917,70 @@ T is the period, 840 or 800 ps. The hold budgets do not depend on the
 period. SLVT, which ASAP7 gives the same footprint as LVT and which is 13
 to 19% faster at SS, is allowed on at most 35% of the cells. It speeds up
 short paths too, so the hold repair runs at FF in all three modes.
+
+13 Spare cells and metal-only ECO
+=================================
+
+13.1 Spare clusters
+-------------------
+
+Every level carries 57 clusters of spare cells, placed and fixed after the
+taps and before global placement (``flow/spares.tcl``). A full cluster
+holds 21 cells: two scan flip-flops, four NAND2, four NOR2, two
+inverters, two buffers, two AOI22, two OAI22, an XOR2, an XNOR2 and a
+tie-low cell. The clusters stand on a grid of ten columns and five rows,
+about 25 um apart, and the spine, which holds the control, the
+configuration decoder and the verdict merge, gets a grid of its own at
+twice that density. A grid point on a macro or its halo moves sideways by
+at most 12 um, or is left out. The port band and the three table channels
+get clusters of gates only, six and three, so that no spare flip-flop
+joins a port register's clock leaf. The channel's cells fill it from the
+core's edge to the tables' top, so its cluster stands at half its height.
+
+.. image:: layout.png
+   :width: 600
+   :alt: Base layout with its 57 spare clusters framed
+
+The picture shows the base's routed layout with every cluster framed
+(``make layout-picture``). The cost is given in the following table.
+
+===============================  ================================================
+Item                             Value
+===============================  ================================================
+Cells                            1,179, of which 96 flip-flops (6 a chain)
+Area                             145.5 um2, 0.44% of the core
+Starting utilization             47.99% synthesized, 48.43% placed with spares
+Largest distance to a spare      20 um in the rows and the spine, 25 um in the
+                                 port band and the channels, for every kind
+===============================  ================================================
+
+The tree builder keeps its cells clear of fixed cells, and with the
+clusters fixed the base's tree took about 360 more buffers and clocked
+the port registers 23 ps later at SS than release 1.2's. The spares are
+therefore freed for the tree and fixed again at their places once it
+stands (``flow/cts.tcl``, ``flow/post_cts.tcl``). Every level's port
+registers must stay within 10 ps of release 1.2's 316.7 ps at SS and
+186.9 ps at FF, which the chip's clock and the neighbours' budgets assume.
+
+13.2 Metal-only ECO
+-------------------
+
+The metal-only revision ``brambling_meco`` adds the control register
+``hbh_trap`` (interface specification, section 12) on the base's spares.
+The change is stated twice: as a patch of the RTL, model and testbench,
+like the ECO revision's, and as a module on the base netlist's
+registers (``meco/hbh_trap_patch.sv``) that synthesis maps onto the spare
+masters alone. Table 6 is decoded from the raw rank-8 table byte, so the
+change needs 38 gates and 3 flip-flops, and the bit is read once for each
+head at the input of the head-out verdict register.
+
+.. image:: layout_meco.png
+   :width: 600
+   :alt: Metal-only revision with the used spare clusters framed in red
+
+The stage (``flow/meco.tcl``) starts from the base's final database. Each
+cell of the patch takes the nearest free spare of its kind, and a pin that
+reads a base register takes the nearest net of that register's buffer
+tree with the same polarity. Only the nets whose pins changed are routed
+again, and every clock net near them is held as fixed wiring meanwhile.
+The picture frames in red the 12 clusters whose spares the change uses.

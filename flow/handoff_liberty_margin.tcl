@@ -29,7 +29,11 @@ lassign $argv raw_name sdc_name mode corner out_name level
 # capacitance behind its characterized arc, where flat timing drives the
 # routed net, and the two timers differ by a few ps on some paths. Input
 # hold arcs are the most exposed, because their data paths are short.
-# The ECO revision takes the base's rows. The speed grade's rows are the
+# The ECO revision takes the base's rows. With the spare cells in the
+# layout, the base's scan-mode views were up to 1.7 ps optimistic on the
+# head-out hold arcs and 1.6 ps on the scan_in setup arcs, so those rows
+# gained 1 ps of early margin at every corner and of setup at TT and FF
+# (run 010). The speed grade's rows are the
 # base's plus the optimism that its views showed with the base's margins,
 # rounded up (run 008): its scan-mode arcs differ by up to 2.5 ps more.
 #
@@ -38,12 +42,12 @@ set margins {
   brambling       func     SS       1      7     2     1
   brambling       func     TT       1      6     1     1
   brambling       func     FF       1      5     1     1
-  brambling       shift    SS       5      7     2     4
-  brambling       shift    TT       3      6     1     3
-  brambling       shift    FF       3      5     0     3
-  brambling       capture  SS       5      7     2     4
-  brambling       capture  TT       3      6     1     3
-  brambling       capture  FF       3      5     0     3
+  brambling       shift    SS       5      7     2     5
+  brambling       shift    TT       4      6     1     4
+  brambling       shift    FF       4      5     0     4
+  brambling       capture  SS       5      7     2     5
+  brambling       capture  TT       4      6     1     4
+  brambling       capture  FF       4      5     0     4
   brambling_1250  func     SS       1      8     2     1
   brambling_1250  func     TT       1      7     1     1
   brambling_1250  func     FF       1      7     1     1

@@ -17,7 +17,7 @@ $(error mk/handoff.mk must be included after mk/flow.mk)
 endif
 
 HANDOFF_DIR       := build/handoff
-HANDOFF_KNOWN     := brambling brambling_eco brambling_1250
+HANDOFF_KNOWN     := brambling brambling_eco brambling_meco brambling_1250
 HANDOFF_REVISIONS ?= $(HANDOFF_KNOWN)
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift capture
@@ -36,25 +36,31 @@ handoff_db_brambling        := $(ORFS_RESULTS)/6_final.odb
 handoff_final_brambling     := $(FINAL_DIR)
 handoff_db_brambling_eco    := build/flow/brambling_eco/final/brambling.odb
 handoff_final_brambling_eco := build/flow/brambling_eco/final
+handoff_db_brambling_meco    := build/flow/brambling_meco/final/brambling.odb
+handoff_final_brambling_meco := build/flow/brambling_meco/final
 handoff_db_brambling_1250    := $(GRADE_BUILD)/orfs/results/asap7/brambling/base/6_final.odb
 handoff_final_brambling_1250 := $(GRADE_BUILD)/final
 handoff_layout_brambling      := $(FINAL_DIR)/brambling.gds
 handoff_layout_brambling_eco  := build/flow/brambling_eco/final/brambling.gds
+handoff_layout_brambling_meco := build/flow/brambling_meco/final/brambling.gds
 handoff_layout_brambling_1250 := $(GRADE_BUILD)/final/brambling.gds
 
 # $(call handoff_sdc_REVISION,MODE): the stem of the mode's constraints,
 # constraints/brambling_STEM.sdc. The grade has its own functional ones.
 handoff_sdc_brambling      = $(1)
 handoff_sdc_brambling_eco  = $(1)
+handoff_sdc_brambling_meco = $(1)
 handoff_sdc_brambling_1250 = $(if $(filter func,$(1)),1250_func,$(1))
 
 # The level whose rows of flow/handoff_liberty_margin.tcl give the margins
 handoff_margins_brambling      := brambling
 handoff_margins_brambling_eco  := brambling
+handoff_margins_brambling_meco := brambling
 handoff_margins_brambling_1250 := brambling_1250
 
 handoff_neighbours_brambling      := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_eco  := constraints/brambling_neighbours.sdc
+handoff_neighbours_brambling_meco := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_1250 := constraints/brambling_1250_neighbours.sdc
 
 # The abstract keeps blockages on the signal layers only.
@@ -69,9 +75,11 @@ HANDOFF_NOTE_PS  := 10
 # run folder holds the layout, parasitics and timing of that run.
 SIGNOFF_RUN     ?= build/signoff/brambling
 SIGNOFF_RUN_ECO ?= build/signoff/brambling_eco
+SIGNOFF_RUN_MECO ?= build/signoff/brambling_meco
 SIGNOFF_RUN_1250 ?= build/signoff/brambling_1250
 handoff_signoff_brambling      := $(SIGNOFF_RUN)
 handoff_signoff_brambling_eco  := $(SIGNOFF_RUN_ECO)
+handoff_signoff_brambling_meco := $(SIGNOFF_RUN_MECO)
 handoff_signoff_brambling_1250 := $(SIGNOFF_RUN_1250)
 
 # $(call signoff_libs,RUN,CORNER): the corner's libraries as the sign-off
@@ -345,8 +353,94 @@ handoff-lef-compare-1250-test: $(HANDOFF_GRADE)/brambling.lef $(HANDOFF_BASE)/br
 
 HANDOFF_GRADE_CHECKS := $(if $(filter brambling_1250,$(HANDOFF_REVISIONS)),handoff-lef-compare-1250 handoff-lef-compare-1250-test)
 
+# ---------------------------------------------------------------------------
+# Metal-only revision against the base
+# ---------------------------------------------------------------------------
+
+# The chip takes the metal-only revision in the base's place, so it must
+# have the base's abstract, the base's clock arrival at the port
+# registers, and the base's timing at every port but the verdict's action
+# bits, which the change drives.
+HANDOFF_MECO      := $(HANDOFF_DIR)/brambling_meco
+MECO_ACTION_PORTS := out_verdict[30] out_verdict[31]
+MECO_CLOCK        := build/flow/brambling_meco/reports/final/clock.txt
+MECO_BASE_CLOCK   := $(REPORTS)/final/clock.txt
+
+# A port's load may move by 0.1 fF, which behind the neighbours' BUFx2
+# driver at SS (3.7 ps/fF at its smallest load) is under 0.4 ps. The
+# clock wires stay as they are, but the change's new wires beside them
+# add coupling (0.4 ps at SS on the port registers' mean), so the
+# arrival is held to the views' 1 ps.
+MECO_VIEW_LIMIT_PS  := 1
+MECO_CAP_LIMIT_FF   := 0.1
+MECO_CLOCK_LIMIT_PS := 1
+
+handoff_meco_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+handoff-meco-compare: $(foreach view,$(handoff_meco_views),$(HANDOFF_MECO)/brambling_$(view).lib $(HANDOFF_BASE)/brambling_$(view).lib)
+	@command -v tclsh > /dev/null || { echo "FAIL  meco_views  tclsh not found"; exit 1; }
+	@mkdir -p $(HANDOFF_MECO)/check
+	@tclsh scripts/handoff_meco_compare.tcl $(MECO_VIEW_LIMIT_PS) $(MECO_CAP_LIMIT_FF) '$(MECO_ACTION_PORTS)' \
+	  $(foreach view,$(handoff_meco_views),$(view) $(HANDOFF_MECO)/brambling_$(view).lib $(HANDOFF_BASE)/brambling_$(view).lib) \
+	  > $(HANDOFF_MECO)/check/views_base.txt; status=$$?; cat $(HANDOFF_MECO)/check/views_base.txt; exit $$status
+
+# The bad view is the revision's func view at SS with the setup arc of
+# in_data[0] 2 ps later, which must be refused, and the clock to
+# out_verdict[31] 5 ps later, which must only be listed.
+MECO_MOVED_ARC := tests/cases/handoff/meco_moved_arc.tcl
+
+handoff-meco-compare-test: $(HANDOFF_MECO)/brambling_func_SS.lib $(HANDOFF_BASE)/brambling_func_SS.lib $(MECO_MOVED_ARC)
+	@mkdir -p $(HANDOFF_MECO)/bad
+	tclsh $(MECO_MOVED_ARC) $< $(HANDOFF_MECO)/bad/brambling_func_SS.lib
+	@tclsh scripts/handoff_meco_compare.tcl $(MECO_VIEW_LIMIT_PS) $(MECO_CAP_LIMIT_FF) '$(MECO_ACTION_PORTS)' func_SS \
+	  $(HANDOFF_MECO)/bad/brambling_func_SS.lib $(HANDOFF_BASE)/brambling_func_SS.lib > $(HANDOFF_MECO)/bad/views_base.log; \
+	  status=$$?; cat $(HANDOFF_MECO)/bad/views_base.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  meco_views' $(HANDOFF_MECO)/bad/views_base.log \
+	  && grep -qE '^  func_SS in_data\[0\] \{clk setup_rising\}: \+(1\.9|2\.0)[0-9] ps$$' $(HANDOFF_MECO)/bad/views_base.log \
+	  && sed -n '/^Action bits/,/^$$/p' $(HANDOFF_MECO)/bad/views_base.log | grep -q '^  func_SS out_verdict\[31\] {clk rising_edge}: ' \
+	  && ! sed -n '/^Other ports/,$$p' $(HANDOFF_MECO)/bad/views_base.log | grep -q 'out_verdict\[3[01]\]' \
+	  || { echo "HANDOFF-MECO-COMPARE-TEST FAIL: the moved arc of in_data[0] was not refused, or out_verdict[31] was"; exit 1; }
+	@echo "HANDOFF-MECO-COMPARE-TEST PASS: the check refused in_data[0] 2 ps late and listed out_verdict[31] 5 ps late"
+
+handoff-lef-compare-meco: $(HANDOFF_MECO)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+	@command -v tclsh > /dev/null || { echo "FAIL  lef_compare  tclsh not found"; exit 1; }
+	tclsh scripts/lef_compare.tcl $(HANDOFF_MECO)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+
+handoff-lef-compare-meco-test: $(HANDOFF_MECO)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+	@mkdir -p $(HANDOFF_MECO)/bad
+	sed -f $(MOVED_PIN) $< > $(HANDOFF_MECO)/bad/brambling.lef
+	@! cmp -s $< $(HANDOFF_MECO)/bad/brambling.lef || { echo "HANDOFF-LEF-COMPARE-MECO-TEST FAIL: $(MOVED_PIN) changed nothing"; exit 1; }
+	@tclsh scripts/lef_compare.tcl $(HANDOFF_MECO)/bad/brambling.lef $(HANDOFF_BASE)/brambling.lef \
+	  > $(HANDOFF_MECO)/bad/lef_compare.log 2>&1; status=$$?; cat $(HANDOFF_MECO)/bad/lef_compare.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  pins .*in_data\[0\] differs' $(HANDOFF_MECO)/bad/lef_compare.log \
+	  || { echo "HANDOFF-LEF-COMPARE-MECO-TEST FAIL: the moved pin was not refused"; exit 1; }
+	@echo "HANDOFF-LEF-COMPARE-MECO-TEST PASS: the check refused the revision's abstract with a moved pin"
+
+handoff-clock-compare-meco: $(handoff_layout_brambling_meco) $(FINAL_DIR)/brambling.gds
+	@command -v tclsh > /dev/null || { echo "FAIL  port_clock_match  tclsh not found"; exit 1; }
+	tclsh scripts/clock_arrival_match.tcl $(MECO_CLOCK) $(MECO_BASE_CLOCK) $(MECO_CLOCK_LIMIT_PS)
+
+# The revision's port registers 0.2 ps late at TT must fail.
+MECO_LATE_PORTS := tests/cases/clock_arrival/late_typical_ports.awk
+
+handoff-clock-compare-meco-test: $(handoff_layout_brambling_meco) $(FINAL_DIR)/brambling.gds
+	@mkdir -p $(HANDOFF_MECO)/bad
+	awk -f $(MECO_LATE_PORTS) $(MECO_CLOCK) > $(HANDOFF_MECO)/bad/clock_late.txt
+	@! cmp -s $(MECO_CLOCK) $(HANDOFF_MECO)/bad/clock_late.txt || { echo "HANDOFF-CLOCK-COMPARE-MECO-TEST FAIL: nothing changed"; exit 1; }
+	@tclsh scripts/clock_arrival_match.tcl $(HANDOFF_MECO)/bad/clock_late.txt $(MECO_BASE_CLOCK) $(MECO_CLOCK_LIMIT_PS) \
+	  > $(HANDOFF_MECO)/bad/clock_late.log; status=$$?; cat $(HANDOFF_MECO)/bad/clock_late.log; \
+	  test $$status -eq 1 && grep -q '^FAIL  port_clock_match' $(HANDOFF_MECO)/bad/clock_late.log \
+	  || { echo "HANDOFF-CLOCK-COMPARE-MECO-TEST FAIL: port registers 1.5 ps late at TT were not refused"; exit 1; }
+	@echo "HANDOFF-CLOCK-COMPARE-MECO-TEST PASS: the check refused port registers 1.5 ps late at TT"
+
+.PHONY: handoff-meco-compare handoff-meco-compare-test handoff-lef-compare-meco handoff-lef-compare-meco-test \
+  handoff-clock-compare-meco handoff-clock-compare-meco-test
+
+HANDOFF_MECO_CHECKS := $(if $(filter brambling_meco,$(HANDOFF_REVISIONS)),handoff-meco-compare handoff-meco-compare-test \
+  handoff-lef-compare-meco handoff-lef-compare-meco-test handoff-clock-compare-meco handoff-clock-compare-meco-test)
+
 handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revision) handoff-gds-check-$(revision) \
-  handoff-liberty-check-$(revision)) $(HANDOFF_GRADE_CHECKS) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
+  handoff-liberty-check-$(revision)) $(HANDOFF_GRADE_CHECKS) $(HANDOFF_MECO_CHECKS) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
 .PHONY: handoff-lef-check-test handoff-liberty-check-test handoff-check
 .NOTPARALLEL: handoff-check
 
@@ -375,17 +469,18 @@ handoff-signoff-compare-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDO
 # Pin order
 # ---------------------------------------------------------------------------
 
-# doc/pin_order is written from the base revision. The ECO revision's and
-# the grade's tables, where their final databases exist, must equal it
-# line for line.
+# doc/pin_order is written from the base revision. The tables of the ECO
+# revisions and the grade, where their final databases exist, must equal
+# it line for line.
 pin-order: $(HANDOFF_BASE)/work/inputs.stat scripts/handoff_pin_order.tcl
 	PIN_ORDER_DB=$(handoff_db_brambling) PIN_ORDER_OUT=doc/pin_order \
 	  $(LAYOUT_RUN) scripts/handoff_pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/pin_order.log; exit 1; }
 	tail -1 $(HANDOFF_DIR)/pin_order.log
-	@failed=0; for revision in brambling_eco brambling_1250; do \
+	@failed=0; for revision in brambling_eco brambling_meco brambling_1250; do \
 	  case $$revision in \
 	    brambling_eco) db=$(handoff_db_brambling_eco) ;; \
+	    brambling_meco) db=$(handoff_db_brambling_meco) ;; \
 	    *) db=$(handoff_db_brambling_1250) ;; \
 	  esac; \
 	  if [ -f $$db ]; then \

@@ -54,3 +54,25 @@ brambling_eco,setup_slack_ns,0.021734
 brambling_eco,synth_cells,66491
 brambling_eco,timed_endpoints,96501
 brambling_eco,wire_length_um,739365
+brambling_meco,bench_beat_rate_gbps,609.52
+brambling_meco,bench_cycles,4416
+brambling_meco,bench_head_rate_mpps,595.24
+brambling_meco,bench_verdict_latency_cycles,14
+brambling_meco,bench_window_end_ns,3700.2
+brambling_meco,bench_window_start_ns,676.2
+brambling_meco,cell_area_um2,12826.8
+brambling_meco,core_area_um2,32895.5
+brambling_meco,die_area_um2,33732.4
+brambling_meco,excepted_endpoints,0
+brambling_meco,exceptions,9
+brambling_meco,hold_slack_ns,0.004854
+brambling_meco,meco_cells_added,0
+brambling_meco,meco_cells_moved,0
+brambling_meco,meco_cells_removed,0
+brambling_meco,meco_cells_resized,0
+brambling_meco,period_ns,0.84
+brambling_meco,power_mw,176.65
+brambling_meco,setup_slack_ns,0.030592
+brambling_meco,synth_cells,66648
+brambling_meco,timed_endpoints,96684
+brambling_meco,wire_length_um,740832

@@ -814,7 +814,12 @@ following table.
        (``clock-arrival-test``). ``make meco-routes``, which lists every
        net whose routing differs from the base's and refuses a rerouted
        clock net (``meco-routes-test``). The views' comparison of the
-       metal-only revision with the base's (``handoff-meco-compare``).
+       metal-only revision with the base's (``handoff-meco-compare``),
+       which lists the action bits' arcs and the clocks' minimum periods
+       (which the change lengthens at TT and FF, well inside 0.840 ns),
+       and the port registers' clock arrival held
+       within 1 ps of the base's (``handoff-clock-compare-meco``). Run 011,
+       whose stage holds every nearby clock net as fixed wiring.
    * - M4
      - medium
      - With no cluster in the port-register band or the table channels,

@@ -41,19 +41,19 @@ brambling_eco,bench_head_rate_mpps,595.24
 brambling_eco,bench_verdict_latency_cycles,14
 brambling_eco,bench_window_end_ns,3700.2
 brambling_eco,bench_window_start_ns,676.2
-brambling_eco,cell_area_um2,12596.8
+brambling_eco,cell_area_um2,12847.7
 brambling_eco,core_area_um2,32895.5
 brambling_eco,die_area_um2,33732.4
-brambling_eco,eco_cells_added_or_moved,167
+brambling_eco,eco_cells_added_or_moved,182
 brambling_eco,excepted_endpoints,0
 brambling_eco,exceptions,9
-brambling_eco,hold_slack_ns,0.003894
+brambling_eco,hold_slack_ns,0.004863
 brambling_eco,period_ns,0.84
-brambling_eco,power_mw,175.727
-brambling_eco,setup_slack_ns,0.021734
+brambling_eco,power_mw,176.723
+brambling_eco,setup_slack_ns,0.027752
 brambling_eco,synth_cells,66491
-brambling_eco,timed_endpoints,96501
-brambling_eco,wire_length_um,739365
+brambling_eco,timed_endpoints,96789
+brambling_eco,wire_length_um,746340
 brambling_meco,bench_beat_rate_gbps,609.52
 brambling_meco,bench_cycles,4416
 brambling_meco,bench_head_rate_mpps,595.24

@@ -23,18 +23,18 @@ brambling_1250,bench_head_rate_mpps,625
 brambling_1250,bench_verdict_latency_cycles,14
 brambling_1250,bench_window_end_ns,3524
 brambling_1250,bench_window_start_ns,644
-brambling_1250,cell_area_um2,12664.8
+brambling_1250,cell_area_um2,12868.2
 brambling_1250,core_area_um2,32895.5
 brambling_1250,die_area_um2,33732.4
 brambling_1250,excepted_endpoints,0
 brambling_1250,exceptions,9
-brambling_1250,hold_slack_ns,0.004176
+brambling_1250,hold_slack_ns,0.007563
 brambling_1250,period_ns,0.8
-brambling_1250,power_mw,183.912
-brambling_1250,setup_slack_ns,0.031669
+brambling_1250,power_mw,182.968
+brambling_1250,setup_slack_ns,0.030554
 brambling_1250,synth_cells,67514
-brambling_1250,timed_endpoints,96387
-brambling_1250,wire_length_um,740843
+brambling_1250,timed_endpoints,96675
+brambling_1250,wire_length_um,733869
 brambling_eco,bench_beat_rate_gbps,609.52
 brambling_eco,bench_cycles,4416
 brambling_eco,bench_head_rate_mpps,595.24

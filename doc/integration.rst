@@ -96,21 +96,44 @@ SS (limit 42 ps) and a clock pin slew of at most 32.0 ps at TT (limit
 The top must balance this delay. The block's budgets count from the mean
 arrival at its port registers, so the edge must reach the ``clk`` pin
 earlier than the neighbours' registers by about the insertion delay. The
-range of that advance is given in the following table, from the ``func``
-views of the base at every port (run 007). The least advance is the
-largest input hold arc and the most is the smallest early clock to output,
-each with the 10 ps of hold uncertainty, the views' margins and the
-sign-off's ``BUFx2_ASAP7_75t_R`` driving the ``clk`` pin. With minimum
-delays of 0 ps both ends are hold checks, and setup leaves more room. The
-ECO revision's views are within 0.5 ps of these.
+range of that advance is given in the following table for every level,
+from its ``func`` views (``make clock-advance`` on the views of run 010
+and 011). The least advance is the largest hold requirement of any data
+input: the delay of the sign-off's ``BUFx2_ASAP7_75t_R`` at the ``clk``
+pin, the 10 ps of hold uncertainty and the input's hold arc, less the
+load delay of the same cell driving the input. The most advance is the
+smallest early clock to output with 4 fF, with the clock driver's delay
+and less the uncertainty. The views' margins are inside their arcs. With
+minimum delays of 0 ps both ends are hold checks, and setup leaves more
+room. All values are in ps.
 
-======  ===========================  ===============================  ==============
-Corner  Least advance (input hold)   Most advance (output hold)       Port reg. mean
-======  ===========================  ===============================  ==============
-SS      258.4 ps (``scan_in[4]``)    387.0 ps (``out_handle[9]``)     316.7 ps
-TT      198.9 ps (``in_start``)      278.3 ps (``out_handle[9]``)     234.0 ps
-FF      167.2 ps (``scan_in[4]``)    216.2 ps (``out_handle[9]``)     186.9 ps
-======  ===========================  ===============================  ==============
+==================  ======  ==========================  =============================  =========
+Level               Corner  Least advance (input)       Most advance (output)          Port reg.
+                                                                                       mean
+==================  ======  ==========================  =============================  =========
+``brambling``       SS      266.5 (``scan_in[11]``)     378.8 (``out_end``)            316.3
+                    TT      202.2 (``scan_in[11]``)     271.9 (``out_end``)            233.5
+                    FF      169.5 (``in_count[2]``)     211.0 (``out_end``)            186.7
+``brambling_eco``   SS      265.8 (``scan_in[11]``)     378.9 (``out_end``)            316.5
+                    TT      201.7 (``scan_in[11]``)     272.0 (``out_end``)            233.6
+                    FF      169.5 (``in_count[2]``)     211.0 (``out_end``)            186.7
+``brambling_1250``  SS      255.0 (``in_count[6]``)     385.2 (``out_data[238]``)      316.9
+                    TT      199.5 (``in_count[6]``)     275.4 (``out_data[238]``)      232.8
+                    FF      166.3 (``in_count[6]``)     212.2 (``out_data[238]``)      184.9
+``brambling_meco``  SS      266.7 (``scan_in[11]``)     379.1 (``out_end``)            316.7
+                    TT      202.3 (``scan_in[11]``)     272.1 (``out_end``)            233.7
+                    FF      169.6 (``in_count[2]``)     211.1 (``out_end``)            186.8
+==================  ======  ==========================  =============================  =========
+
+An advance that suits every level lies between the largest least advance
+and the smallest most advance of a corner: 266.7 to 378.8 ps at SS, 202.3
+to 271.9 ps at TT and 169.6 to 211.0 ps at FF. The same script gives
+release 1.2's base figures (258.4 to 387.0 ps at SS) from release 1.2's
+views. It also shows that release 1.2's ECO views were not within 0.5 ps
+of the base's at SS, as this section said: their least advance was
+253.4 ps (``in_valid``), 5.0 ps below the base's. Release 1.2's grade
+needed 262.3 to 393.9 ps at SS, 203.2 to 282.6 ps at TT and 172.8 to
+219.2 ps at FF.
 
 Without an advance, ``out_data[168]`` at SS (520.1 ps of late clock to
 output in its view) and the 380 ps output budget exceed the 815 ps that the
@@ -401,35 +424,34 @@ Supply straps on M8 and M9         ``handoff-lef-compare-1250`` (the VDD and VSS
 Port budgets, uncertainty,         the grade's functional constraints, which
 derates, 14-cycle latency          differ from the base's only in the period
                                    (``grade-sources-check``)
-Mean clock arrival at the port     ``clock-arrival-1250``: 324.3 ps at SS and
-registers, within 10 ps            191.8 ps at FF, against 316.7 and 186.9 ps
+Mean clock arrival at the port     ``clock-arrival``: 316.9 ps at SS and 184.9
+registers, within 10 ps of         ps at FF, against 316.7 and 186.9 ps
+release 1.2's base
 =================================  ==============================================
 
-What differs is given in the following table (run 008, the grade's
-sign-off, beside run 007 for the base).
+What differs is given in the following table (run 010, the grade's and
+the base's sign-off with the spare cells).
 
 =================================  ===============  ===============
 Item                               Base             Grade
 =================================  ===============  ===============
 ``clk`` period                     0.840 ns         0.800 ns
-Setup slack at SS                  +22.9 ps         +31.7 ps
-Hold slack at FF                   +5.4 ps          +4.2 ps
-Power at the workload (TT)         175.6 mW         183.9 mW
-Clock network power (TT)           12.91 mW         14.50 mW
-Leakage (TT)                       1.88 mW          1.87 mW
-Static IR drop, VDD and VSS        1.46%, 2.01%     1.51%, 2.09%
-SLVT share                         2.6%             1.4%
-Clock tree cells                   1,064            1,288
+Setup slack at SS                  +30.4 ps         +30.6 ps
+Hold slack at FF                   +4.9 ps          +7.6 ps
+Power at the workload (TT)         176.6 mW         183.0 mW
+Clock network power (TT)           13.10 mW         13.79 mW
+Leakage (TT)                       1.87 mW          1.87 mW
+Static IR drop, VDD and VSS        1.46%, 2.01%     1.51%, 2.08%
+SLVT share                         0.9%             1.4%
+Clock tree cells                   1,114            1,100
 =================================  ===============  ===============
 
 The grade's timing views are its own: Liberty of ``func``, ``shift`` and
 ``capture`` at SS, TT and FF, written from its layout with its functional
 constraints, and a neighbours' SDC with ``clk`` at 0.800 ns. The top must
 read the grade's views, not the base's, because the arcs differ. The
-advance of the clock edge that section 2 gives for the base was not
-worked out again for the grade. Its port registers are clocked 7.6 ps
-later at SS and 4.9 ps later at FF than the base's, and the top should
-take the advance from the grade's views.
+advance of the clock edge for the grade is given in section 2 beside the
+other levels'.
 
 11 Spare cells
 ==============

@@ -42,6 +42,10 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 009    b132822    final       +13.3    0.0      +5.3     -         0      12,578    88,398  009_release
 009    b132822    ECO final   +12.4    0.0      +4.1     -         0      12,597    88,565  009_release
 009    b132822    1250 final  +24.7    0.0      +6.3     -         0      12,665    89,124  009_release
+010    4149448    final       +18.7    0.0      +5.1     -         0      12,827    90,486  010_spare_cells
+010    4149448    ECO final   +15.9    0.0      +5.1     -         0      12,848    90,668  010_spare_cells
+010    4149448    1250 final  +18.0    0.0      +8.0     -         0      12,868    92,069  010_spare_cells
+011    dde83ec    meco final  +18.9    0.0      +5.1     -         0      12,827    90,486  011_metal_only_eco
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -66,4 +70,9 @@ port, and the abstract compared with the GDS. Run 008 is the speed grade
 ``brambling_1250``, timed at 0.800 ns with the base's settings otherwise,
 and run 8b its whole sign-off with ``--record`` from a clean checkout,
 whose layout equals run 008's. Run 009 is release 1.2: the three levels
-from a clean checkout with the release bars, and their views.
+from a clean checkout with the release bars, and their views. Run 010
+lays the base, the ECO revision and the grade out again with spare
+cells, and run 011 makes the metal-only revision on the base's spares;
+each level's whole sign-off with ``--record`` is part of its run. The
+hold column of runs 010 and 011 is the flow's own at FF, where the
+sign-off read +4.9 ps (+7.6 ps for the grade).

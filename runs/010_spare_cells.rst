@@ -169,9 +169,11 @@ on these views gives the advance table of the integration notes, section
 * Release 1.3 (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone)
   was not run. Every figure here comes from the layouts of the working
   build at the commits named above.
-* The ECO revision's views had only the sign-off comparison; their LEF,
-  GDS and flat-timing checks (``handoff-check``) were not run on these
-  layouts, and neither was ``pin-order`` for all four levels at once.
+* The ECO revision's and the grade's views had only the sign-off
+  comparison (and the grade's abstract comparison); their LEF, GDS and
+  flat-timing checks (``handoff-check``) were not run on these layouts.
+  ``make pin-order`` passed for all four levels against ``doc/pin_order``,
+  which it left unchanged.
 * The metal-only revision's view comparison with the base's fails at two
   scan ports (section 4).
 * The tree's 10a to 10c numbers come from the flow's own logs and clock

@@ -819,7 +819,12 @@ following table.
        (which the change lengthens at TT and FF, well inside 0.840 ns),
        and the port registers' clock arrival held
        within 1 ps of the base's (``handoff-clock-compare-meco``). Run 011,
-       whose stage holds every nearby clock net as fixed wiring.
+       whose stage holds every nearby clock net as fixed wiring. Its
+       views missed the 1 ps at ``scan_in[8]`` and ``scan_out[7]`` (1.46
+       ps at SS): one tapped net, rerouted beside two trunk nets of a
+       gated clock branch, added 1.2 fF to each. The stage now routes the
+       changed nets at twice the spacing on M4 to M7, and the comparison
+       passes with 0.39 ps at most (run 012).
    * - M4
      - medium
      - With no cluster in the port-register band or the table channels,

@@ -513,7 +513,9 @@ that module onto the spare masters alone. The metal-only stage
 (``flow/meco.tcl``) then gives each of its cells the nearest free spare
 of its kind, takes the inputs off the tie nets, moves the base D pins
 that the change drives, and routes only the nets whose pins changed,
-with every nearby clock net held as fixed wiring. A pin that reads a
+with every nearby clock net held as fixed wiring and the changed nets
+kept at twice the spacing on the clock's layers (M4 to M7), so that no
+new wire runs beside a clock wire. A pin that reads a
 register takes the nearest buffered copy of it, so that no loaded path
 gets a long wire. ``make meco-routes``, ``meco-xor`` and the sign-off's
 ``[frozen]`` check hold the result to the base's layers below M1, its
@@ -549,8 +551,9 @@ The change took 41 spares (3 flip-flops, 17 NAND2, 15 NOR2 and 6
 inverters) of the 60 that the plan allows, and changed 83 nets: 38 new
 ones and 45 whose pins changed (the used clusters' tie nets, the nets
 that the spares now read, and the nets that left the D pins of
-``cfg_rdata[0]`` and ``out_verdict[31:30]``). The router also moved 6
-signal nets beside them, and no clock net. No cell was added, removed, resized or moved. The
+``cfg_rdata[0]`` and ``out_verdict[31:30]``). The router also moved 27
+signal nets beside them, and no clock net. No cell was added, removed,
+resized or moved. The
 revision's timing views equal the base's at every port except
 ``out_verdict[31:30]``, and its figures come from its own sign-off run,
 which the README names.

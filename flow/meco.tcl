@@ -519,11 +519,27 @@ foreach net [$block getNets] {
 }
 note "Clock nets held as special wiring: [expr {[llength $held_clocks] / 2}] with $held_shapes shapes"
 
+# Held clock wires still couple to a changed net routed beside them. One
+# tapped copy, rerouted along two trunk nets of a gated branch, added
+# 1.2 fF to each and moved two scan ports' arcs by 1.5 ps at SS. The
+# changed nets therefore keep twice the spacing on the clock's layers,
+# for this route only. The rule is taken off the nets after the route;
+# the database has no call that deletes a rule, so the DEF still declares
+# it, used by no net.
+create_ndr -name meco_spacing -spacing {M4:M7 *2}
+foreach name $touched {
+  assign_ndr -ndr meco_spacing -net $name
+}
+note "Changed nets routed at twice the spacing on M4 to M7: [llength $touched]"
+
 
 global_route -end_incremental
 detailed_route -output_drc $out/meco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -first_nets $touched -verbose 1
 
+foreach name $touched {
+  [$block findNet $name] setNonDefaultRule NULL
+}
 foreach {net wire} $held_clocks {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special

@@ -114,8 +114,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST=$(CURDIR)/$(SYNTH_DIR)/brambling.v OUTLINE_MK=$(CURDIR)/$(FLOW_BUILD)/outline.mk \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 
-# $(call orfs,LOG,TARGETS): flow steps, with the tail of the log on failure
-orfs = mkdir -p $(FLOW_BUILD)/logs && $(ORFS) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+# $(call orfs,LOG,TARGETS): flow steps, with the tail of the log on failure.
+# The steps of one call run in the order given: under make -j they would
+# start side by side, and a step would copy its predecessor's database
+# before it was written.
+orfs = mkdir -p $(FLOW_BUILD)/logs && $(ORFS) -j1 $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
   || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 
 # $(call mode_sdc,MODE): the level's constraints of a mode

@@ -71,8 +71,8 @@ brambling_meco,meco_cells_moved,0
 brambling_meco,meco_cells_removed,0
 brambling_meco,meco_cells_resized,0
 brambling_meco,period_ns,0.84
-brambling_meco,power_mw,176.65
-brambling_meco,setup_slack_ns,0.030592
+brambling_meco,power_mw,176.647
+brambling_meco,setup_slack_ns,0.030272
 brambling_meco,synth_cells,66648
 brambling_meco,timed_endpoints,96684
-brambling_meco,wire_length_um,740832
+brambling_meco,wire_length_um,740861

@@ -97,8 +97,8 @@ The top must balance this delay. The block's budgets count from the mean
 arrival at its port registers, so the edge must reach the ``clk`` pin
 earlier than the neighbours' registers by about the insertion delay. The
 range of that advance is given in the following table for every level,
-from its ``func`` views (``make clock-advance`` on the views of run 010
-and 011). The least advance is the largest hold requirement of any data
+from its ``func`` views (``make clock-advance`` on the views of release
+1.3, run 012). The least advance is the largest hold requirement of any data
 input: the delay of the sign-off's ``BUFx2_ASAP7_75t_R`` at the ``clk``
 pin, the 10 ps of hold uncertainty and the input's hold arc, less the
 load delay of the same cell driving the input. The most advance is the
@@ -120,14 +120,16 @@ Level               Corner  Least advance (input)       Most advance (output)   
 ``brambling_1250``  SS      255.0 (``in_count[6]``)     385.2 (``out_data[238]``)      316.9
                     TT      199.5 (``in_count[6]``)     275.4 (``out_data[238]``)      232.8
                     FF      166.3 (``in_count[6]``)     212.2 (``out_data[238]``)      184.9
-``brambling_meco``  SS      266.7 (``scan_in[11]``)     379.1 (``out_end``)            316.7
-                    TT      202.3 (``scan_in[11]``)     272.1 (``out_end``)            233.7
-                    FF      169.6 (``in_count[2]``)     211.1 (``out_end``)            186.8
+``brambling_meco``  SS      266.5 (``scan_in[11]``)     378.8 (``out_end``)            316.3
+                    TT      202.2 (``scan_in[11]``)     271.9 (``out_end``)            233.5
+                    FF      169.5 (``in_count[2]``)     211.0 (``out_end``)            186.7
 ==================  ======  ==========================  =============================  =========
 
 An advance that suits every level lies between the largest least advance
-and the smallest most advance of a corner: 266.7 to 378.8 ps at SS, 202.3
-to 271.9 ps at TT and 169.6 to 211.0 ps at FF. The same script gives
+and the smallest most advance of a corner: 266.5 to 378.8 ps at SS, 202.2
+to 271.9 ps at TT and 169.5 to 211.0 ps at FF. The metal-only revision's
+figures equal the base's; in run 011, before its changed nets were routed
+at twice the spacing, they were up to 0.4 ps later. The same script gives
 release 1.2's base figures (258.4 to 387.0 ps at SS) from release 1.2's
 views. It also shows that release 1.2's ECO views were not within 0.5 ps
 of the base's at SS, as this section said: their least advance was

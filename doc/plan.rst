@@ -982,5 +982,7 @@ The stage (``flow/meco.tcl``) starts from the base's final database. Each
 cell of the patch takes the nearest free spare of its kind, and a pin that
 reads a base register takes the nearest net of that register's buffer
 tree with the same polarity. Only the nets whose pins changed are routed
-again, and every clock net near them is held as fixed wiring meanwhile.
-The picture frames in red the 12 clusters whose spares the change uses.
+again, at twice the usual spacing on M4 to M7 to keep their coupling into
+the wires beside them small, and every clock net near them is held as
+fixed wiring meanwhile. The picture frames in red the 12 clusters whose
+spares the change uses.

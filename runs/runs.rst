@@ -46,6 +46,10 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 010    4149448    ECO final   +15.9    0.0      +5.1     -         0      12,848    90,668  010_spare_cells
 010    4149448    1250 final  +18.0    0.0      +8.0     -         0      12,868    92,069  010_spare_cells
 011    dde83ec    meco final  +18.9    0.0      +5.1     -         0      12,827    90,486  011_metal_only_eco
+012    2908a23    final       +18.7    0.0      +5.1     -         0      12,827    90,486  012_release
+012    2908a23    ECO final   +15.9    0.0      +5.1     -         0      12,848    90,668  012_release
+012    2908a23    1250 final  +18.0    0.0      +8.0     -         0      12,868    92,069  012_release
+012    2908a23    meco final  +18.6    0.0      +5.1     -         0      12,827    90,486  012_release
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -73,6 +77,8 @@ whose layout equals run 008's. Run 009 is release 1.2: the three levels
 from a clean checkout with the release bars, and their views. Run 010
 lays the base, the ECO revision and the grade out again with spare
 cells, and run 011 makes the metal-only revision on the base's spares;
-each level's whole sign-off with ``--record`` is part of its run. The
-hold column of runs 010 and 011 is the flow's own at FF, where the
-sign-off read +4.9 ps (+7.6 ps for the grade).
+each level's whole sign-off with ``--record`` is part of its run. Run
+012 is release 1.3: the four levels from a clean checkout with the
+release bars, and their views. The hold column of runs 010 to 012 is the
+flow's own at FF, where the sign-off read +4.9 ps (+7.6 ps for the
+grade).

@@ -510,9 +510,11 @@ configuration commands are the same in both revisions.
 
 The metal-only ECO revision ``brambling_meco`` is the base revision with
 one control register, ``hbh_trap``, which sets the action of reason 6 (a
-hop-by-hop header not at byte 40). RFC 8200, section 4, has a node answer
-a Next Header value of 0 in any header but the IPv6 header with an ICMPv6
-Parameter Problem message, which only the host can send. With
+hop-by-hop header not at byte 40). The IPv6 specification, *Internet
+Protocol, Version 6 (IPv6) Specification*, section 4 (IPv6 Extension
+Headers), has a node answer a Next Header value of 0 in any header but the
+IPv6 header with an ICMPv6 Parameter Problem message, which only the host
+can send. With
 ``hbh_trap`` set, such heads are trapped to the host instead of dropped. Everything else is as
 in the base revision, and the ECO revision of section 11 does not have the
 register.

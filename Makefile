@@ -21,6 +21,7 @@ include mk/meco_layout.mk
 include mk/proof.mk
 include mk/grade.mk
 include mk/spares.mk
+include mk/lp.mk
 
 # ---------------------------------------------------------------- function
 bench:

@@ -263,7 +263,11 @@ run_line = { printf "%-6s %s  " $(1) "$$(cut -c1-12 $(STAMPS)/synth.sha)"; \
 
 # Clock tree: macro clock pins off, tree, macro clock pins on the register
 # tree, port budgets from the tree, repair at both corners
-$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/cts.tcl flow/post_cts.tcl flow/open_stage.tcl \
+# A level with clock-tree hooks of its own names them in LEVEL_CTS_HOOKS,
+# so that its tree is built again when they change.
+LEVEL_CTS_HOOKS ?=
+
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/cts.tcl flow/post_cts.tcl $(LEVEL_CTS_HOOKS) flow/open_stage.tcl \
   flow/report_stage.tcl flow/report_clock.tcl))
 
 $(DEFS)/4_cts.def: $(STAMPS)/cts.sha $(DEFS)/3_place.def
@@ -326,7 +330,30 @@ route: $(DEFS)/5_route.def
 ECO_SLEW_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 
-$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl,$(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)))
+# A level that recovers power in the layout sets RECOVER_SETUP_MARGIN in
+# its settings: the stage then makes the cells of paths with setup slack
+# smaller on the repaired database, keeping that margin in ps at SS, and
+# routes what changed again (flow/recover_power.tcl).
+RECOVER_SETUP_MARGIN := $(call setting,RECOVER_SETUP_MARGIN)
+RECOVER_FILES        := $(if $(RECOVER_SETUP_MARGIN),flow/recover_power.tcl)
+RECOVER_WORDS        := $(if $(RECOVER_SETUP_MARGIN), recover $(RECOVER_SETUP_MARGIN))
+
+$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl $(RECOVER_FILES),$(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)$(RECOVER_WORDS)))
+
+# $(call recover_power): the power recovery of a level that asks for it
+define recover_power
+mkdir -p $(REPORTS)/recover
+REPORT_DIR=$(REPORTS)/recover REPORT_DB=$(ORFS_RESULTS)/5_route.odb REPORT_WIRES=extracted \
+  REPORT_SDC=$(FUNC_SDC) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
+  TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DB_OUT=$(ORFS_RESULTS)/5_route.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  RECOVER_DONT_USE="$(LAYOUT_DONT_USE)" $(LAYOUT_RUN) flow/recover_power.tcl > $(REPORTS)/recover/recover.log 2>&1 || { tail -20 $(REPORTS)/recover/recover.log; exit 1; }
+cat $(REPORTS)/recover/summary.txt
+test -f $(REPORTS)/recover/recover_drc.rpt
+echo "drc $$(grep -c '^violation type' $(REPORTS)/recover/recover_drc.rpt)" > $(REPORTS)/recover/drc.txt
+cat $(REPORTS)/recover/drc.txt
+grep -q '^drc 0$$' $(REPORTS)/recover/drc.txt
+endef
 
 $(DEFS)/5_eco.def: $(STAMPS)/eco.sha $(DEFS)/5_route.def
 	mkdir -p $(REPORTS)/eco
@@ -340,6 +367,7 @@ $(DEFS)/5_eco.def: $(STAMPS)/eco.sha $(DEFS)/5_route.def
 	echo "drc $$(grep -c '^violation type' $(REPORTS)/eco/eco_drc.rpt)" > $(REPORTS)/eco/drc.txt
 	cat $(REPORTS)/eco/drc.txt
 	grep -q '^drc 0$$' $(REPORTS)/eco/drc.txt
+	$(if $(RECOVER_SETUP_MARGIN),$(recover_power))
 	DEF_DB=$(ORFS_RESULTS)/5_route.odb DEF_OUT=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(DEFS)/5_eco.log 2>&1
 
 eco: $(DEFS)/5_eco.def
@@ -371,11 +399,12 @@ final: $(FINAL_DIR)/brambling.gds
 # project's own checks of that level. Every step runs, and the target
 # fails if one of them failed. SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_LEVELS  ?= brambling brambling_eco brambling_1250 brambling_meco
+SIGNOFF_LEVELS  ?= brambling brambling_eco brambling_1250 brambling_meco brambling_lp
 BASE_OWN_CHECKS := reset-xcheck scan-shift check-slvt spare-report
 
 signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVELS)),final-1250) \
-  $(if $(filter brambling_meco,$(SIGNOFF_LEVELS)),meco-layout meco-synth)
+  $(if $(filter brambling_meco,$(SIGNOFF_LEVELS)),meco-layout meco-synth) \
+  $(if $(filter brambling_lp,$(SIGNOFF_LEVELS)),final-lp)
 	@failed=0; steps=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  steps=$$((steps + 1)); \
@@ -384,6 +413,7 @@ signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVEL
 	    brambling)     checks="$(BASE_OWN_CHECKS)"; extra="CHECK_DEF=$(FINAL_DIR)/brambling.def" ;; \
 	    brambling_eco) checks="$(ECO_OWN_CHECKS)"; extra="" ;; \
 	    brambling_meco) checks="$(MECO_OWN_CHECKS)"; extra="" ;; \
+	    brambling_lp)  checks="$(LP_OWN_CHECKS)"; extra="" ;; \
 	    *)             checks="$(GRADE_OWN_CHECKS)"; extra="" ;; \
 	  esac; \
 	  for check in $$checks; do \

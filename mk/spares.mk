@@ -8,7 +8,7 @@
 # its check.
 
 SPARE_CHECKS := build/checks/spares
-SPARE_LEVELS := brambling brambling_eco brambling_1250 brambling_meco
+SPARE_LEVELS := brambling brambling_eco brambling_1250 brambling_meco brambling_lp
 
 # ---------------------------------------------------------------------------
 # Spare report

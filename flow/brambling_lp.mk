@@ -26,6 +26,17 @@ export CORE_AREA           = 1.080 1.080 258.660 128.790
 export PRE_CTS_TCL         = $(FLOW_DIR)/cts_lp.tcl
 export POST_CTS_TCL        = $(FLOW_DIR)/post_cts_lp.tcl
 
+# With the base's settings the tree builder gave this netlist a tree one
+# level deeper than the base's (10 against 9 levels, 976 buffers), and the
+# port registers were clocked at 332.6 ps at SS, 15.9 ps after release
+# 1.2's base (run 13c). Sink clusters of up to 64 registers give 906
+# buffers, and the port registers at 319.9 ps at SS and 188.7 ps at FF
+# (run 13e), within 10 ps of the base's 316.7 and 186.9 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                $(LAYOUT_CTS_LIMITS) -sink_clustering_size 64
+
 # ---------------------------------------------------------------------------
 # Power recovery after routing
 # ---------------------------------------------------------------------------
@@ -36,3 +47,16 @@ export POST_CTS_TCL        = $(FLOW_DIR)/post_cts_lp.tcl
 # layout 12 ps worse than sign-off did (18.7 against 30.4 ps in the
 # release 1.3 run), so at least 10 ps stays at sign-off.
 export RECOVER_SETUP_MARGIN = 10
+
+# The smallest sizes of most gates are the xp sizes, which the rest of the
+# flow bars. Barred here too, the recovery resized 1,869 cells (run 13e);
+# with them it resized 4,625, took 114 um2 off the cells and 0.43 mW off
+# the power at the workload, and routed with no marker (run 13f).
+export RECOVER_DONT_USE     = *x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Flip-flops with at least this setup slack in ps at SS, at their data
+# input and output, take the RVT scan flip-flop in place of the LVT one,
+# and give it back wherever that leaves less than the setup margin or the
+# hold margin (flow/recover_power.tcl). 30 ps covers the RVT flip-flop's
+# slower clock to output and setup at SS.
+export RECOVER_FLOP_MARGIN  = 30

@@ -135,6 +135,68 @@ check_placement -verbose
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Flip-flops of the regular threshold
+# ---------------------------------------------------------------------------
+
+# The flip-flops are LVT, and most of their power is drawn in their clock
+# pins on every edge. The RVT scan flip-flop has the same footprint and
+# pins, and its clock pin draws about 4% less energy per edge at TT
+# (Liberty, SDFHx1). Each flip-flop whose setup slack at SS, at its data
+# input and at its output, is at least RECOVER_FLOP_MARGIN ps takes the RVT
+# master in place, on the same wires. Then every swapped flip-flop on a
+# path with less than the setup margin, or with less than the hold margin
+# at its data input, takes its LVT master back, until none is left. The
+# spare flip-flops keep theirs.
+set lvt_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set rvt_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+if {$lvt_flop eq "NULL" || $rvt_flop eq "NULL"} {
+  error "recover_power: SDFHx1_ASAP7_75t_L or SDFHx1_ASAP7_75t_R is not loaded"
+}
+proc pin_slack {pin kind} {
+  set slack [get_property [get_pins $pin] slack_$kind]
+  if {$slack eq "INF" || $slack eq ""} {
+    return 1e9
+  }
+  return $slack
+}
+proc flop_setup_slack {name} {
+  expr {min([pin_slack $name/D max], [pin_slack $name/QN max])}
+}
+set swapped {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lvt_flop || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  if {[flop_setup_slack [$inst getName]] >= $::env(RECOVER_FLOP_MARGIN)} {
+    $inst swapMaster $rvt_flop
+    lappend swapped $inst
+  }
+}
+set candidates [llength $swapped]
+set restored 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set kept {}
+  set back 0
+  foreach inst $swapped {
+    set name [$inst getName]
+    if {[flop_setup_slack $name] < $::env(RECOVER_SETUP_MARGIN) ||
+        [pin_slack $name/D min] < $::env(ECO_HOLD_MARGIN)} {
+      $inst swapMaster $lvt_flop
+      incr back
+    } else {
+      lappend kept $inst
+    }
+  }
+  set swapped $kept
+  incr restored $back
+  if {$back == 0} {
+    break
+  }
+}
+puts "Power recovery: [llength $swapped] flip-flops of the regular threshold ($candidates candidates, $restored restored)"
+
 lassign [figures] setup_after hold_ff_after hold_ss_after slew_after
 report_power -scene typical > $out/power_after.txt
 set area_after 0
@@ -148,6 +210,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDefUnits]
 set summary [open $out/summary.txt w]
 puts $summary "changed_cells     $changed"
+puts $summary "rvt_flops         [llength $swapped]"
 puts $summary "rerouted_nets     $rerouted"
 puts $summary [format "setup_ss_before   %.1f" $setup_before]
 puts $summary [format "setup_ss_after    %.1f" $setup_after]

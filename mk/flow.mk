@@ -333,10 +333,13 @@ ECO_HOLD_MARGIN ?= 5
 # A level that recovers power in the layout sets RECOVER_SETUP_MARGIN in
 # its settings: the stage then makes the cells of paths with setup slack
 # smaller on the repaired database, keeping that margin in ps at SS, and
-# routes what changed again (flow/recover_power.tcl).
+# routes what changed again (flow/recover_power.tcl). RECOVER_DONT_USE
+# may give that stage a list of barred cells of its own.
 RECOVER_SETUP_MARGIN := $(call setting,RECOVER_SETUP_MARGIN)
 RECOVER_FILES        := $(if $(RECOVER_SETUP_MARGIN),flow/recover_power.tcl)
 RECOVER_WORDS        := $(if $(RECOVER_SETUP_MARGIN), recover $(RECOVER_SETUP_MARGIN))
+RECOVER_DONT_USE     ?= $(or $(call setting_words,RECOVER_DONT_USE),$(LAYOUT_DONT_USE))
+RECOVER_FLOP_MARGIN  ?= $(or $(call setting,RECOVER_FLOP_MARGIN),1e9)
 
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/open_stage.tcl $(RECOVER_FILES),$(ECO_SLEW_MARGIN) $(ECO_HOLD_MARGIN)$(RECOVER_WORDS)))
 
@@ -346,8 +349,9 @@ mkdir -p $(REPORTS)/recover
 REPORT_DIR=$(REPORTS)/recover REPORT_DB=$(ORFS_RESULTS)/5_route.odb REPORT_WIRES=extracted \
   REPORT_SDC=$(FUNC_SDC) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
   TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) \
+  RECOVER_FLOP_MARGIN=$(RECOVER_FLOP_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DB_OUT=$(ORFS_RESULTS)/5_route.odb MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  RECOVER_DONT_USE="$(LAYOUT_DONT_USE)" $(LAYOUT_RUN) flow/recover_power.tcl > $(REPORTS)/recover/recover.log 2>&1 || { tail -20 $(REPORTS)/recover/recover.log; exit 1; }
+  RECOVER_DONT_USE="$(RECOVER_DONT_USE)" $(LAYOUT_RUN) flow/recover_power.tcl > $(REPORTS)/recover/recover.log 2>&1 || { tail -20 $(REPORTS)/recover/recover.log; exit 1; }
 cat $(REPORTS)/recover/summary.txt
 test -f $(REPORTS)/recover/recover_drc.rpt
 echo "drc $$(grep -c '^violation type' $(REPORTS)/recover/recover_drc.rpt)" > $(REPORTS)/recover/drc.txt

@@ -8,9 +8,9 @@ patience = 3
 
 # ---------------------------------------------------------------- layout
 [files]
-synth = "build/flow/brambling_lp/synth/brambling.v"
-def   = "build/flow/brambling_lp/final/brambling.def"
-gds   = "build/flow/brambling_lp/final/brambling.gds"
+synth = "build/flow/$lp_flow/synth/brambling.v"
+def   = "build/flow/$lp_flow/final/brambling.def"
+gds   = "build/flow/$lp_flow/final/brambling.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -101,6 +101,8 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
 # ---------------------------------------------------------------- sources
-# The patched sources; the patch's own mutants set this to a mutated copy.
+# The patched sources, which the patch's own mutants set to a mutated
+# copy, and the layout's build folder under build/flow.
 [vars]
-lp_src = "build/lp/src"
+lp_src  = "build/lp/src"
+lp_flow = "brambling_lp"

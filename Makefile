@@ -42,8 +42,9 @@ eco-function: eco-source
 
 # ---------------------------------------------------------------- CI
 # Every step runs even when an earlier one fails, so that one landing shows
-# every failure. The speed grade's steps run beside the base's, at a
-# thread count of their own, and the last line counts both lanes.
+# every failure. The speed grade's steps and the power recovery
+# revision's run beside the base's, each lane at a thread count of its
+# own, and the last line counts all three lanes.
 CI_STEPS := function eco-function flow-ci spare-report-place check-floorplan-spares-test reset-xcheck \
             reset-xcheck-test scan-shift scan-shift-test check-slvt check-slvt-test eco-count-test \
             eco-clock-leaves-test mutant-proofs mutant-proofs-test
@@ -52,16 +53,24 @@ CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow
                     clock-advance-test
 CI_GRADE_THREADS := 4
 
+# The power recovery revision's lane: its bench, the mutants of its patch,
+# the four-state reset run and the flow through placement with the
+# floorplan check and the spare report
+CI_LP_STEPS   := bench-lp lp-reset-xcheck flow-ci-lp lp-mutants lp-mutants-test
+CI_LP_THREADS := 4
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory ci-lane CI_LANE=grade CI_LANE_STEPS="$(CI_GRADE_STEPS)" \
 	  FLOW_THREADS=$(CI_GRADE_THREADS) JOBS=$(CI_GRADE_THREADS) > $(BUILD)/ci/lane_grade.txt 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE=lp CI_LANE_STEPS="$(CI_LP_STEPS)" \
+	  FLOW_THREADS=$(CI_LP_THREADS) JOBS=$(CI_LP_THREADS) LP_MUTANTS_PARALLEL=2 > $(BUILD)/ci/lane_lp.txt 2>&1 & lp=$$!; \
 	$(MAKE) --no-print-directory ci-lane CI_LANE=base CI_LANE_STEPS="$(CI_STEPS)" > $(BUILD)/ci/lane_base.txt 2>&1; \
-	wait $$grade; \
-	cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt; \
-	passed=$$(cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt | grep -c '^PASS [a-z]'); \
-	failed=$$(cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt | grep -c '^FAIL [a-z]'); \
-	steps=$$(echo $(CI_STEPS) $(CI_GRADE_STEPS) | wc -w); \
+	wait $$grade; wait $$lp; \
+	cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt $(BUILD)/ci/lane_lp.txt; \
+	passed=$$(cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt $(BUILD)/ci/lane_lp.txt | grep -c '^PASS [a-z]'); \
+	failed=$$(cat $(BUILD)/ci/lane_base.txt $(BUILD)/ci/lane_grade.txt $(BUILD)/ci/lane_lp.txt | grep -c '^FAIL [a-z]'); \
+	steps=$$(echo $(CI_STEPS) $(CI_GRADE_STEPS) $(CI_LP_STEPS) | wc -w); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $$steps
 

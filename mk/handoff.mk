@@ -17,7 +17,7 @@ $(error mk/handoff.mk must be included after mk/flow.mk)
 endif
 
 HANDOFF_DIR       := build/handoff
-HANDOFF_KNOWN     := brambling brambling_eco brambling_meco brambling_1250
+HANDOFF_KNOWN     := brambling brambling_eco brambling_meco brambling_1250 brambling_lp
 HANDOFF_REVISIONS ?= $(HANDOFF_KNOWN)
 HANDOFF_CORNERS   := SS TT FF
 HANDOFF_MODES     := func shift capture
@@ -40,10 +40,13 @@ handoff_db_brambling_meco    := build/flow/brambling_meco/final/brambling.odb
 handoff_final_brambling_meco := build/flow/brambling_meco/final
 handoff_db_brambling_1250    := $(GRADE_BUILD)/orfs/results/asap7/brambling/base/6_final.odb
 handoff_final_brambling_1250 := $(GRADE_BUILD)/final
+handoff_db_brambling_lp      := build/flow/brambling_lp/orfs/results/asap7/brambling/base/6_final.odb
+handoff_final_brambling_lp   := build/flow/brambling_lp/final
 handoff_layout_brambling      := $(FINAL_DIR)/brambling.gds
 handoff_layout_brambling_eco  := build/flow/brambling_eco/final/brambling.gds
 handoff_layout_brambling_meco := build/flow/brambling_meco/final/brambling.gds
 handoff_layout_brambling_1250 := $(GRADE_BUILD)/final/brambling.gds
+handoff_layout_brambling_lp   := build/flow/brambling_lp/final/brambling.gds
 
 # $(call handoff_sdc_REVISION,MODE): the stem of the mode's constraints,
 # constraints/brambling_STEM.sdc. The grade has its own functional ones.
@@ -51,17 +54,20 @@ handoff_sdc_brambling      = $(1)
 handoff_sdc_brambling_eco  = $(1)
 handoff_sdc_brambling_meco = $(1)
 handoff_sdc_brambling_1250 = $(if $(filter func,$(1)),1250_func,$(1))
+handoff_sdc_brambling_lp   = $(1)
 
 # The level whose rows of flow/handoff_liberty_margin.tcl give the margins
 handoff_margins_brambling      := brambling
 handoff_margins_brambling_eco  := brambling
 handoff_margins_brambling_meco := brambling
 handoff_margins_brambling_1250 := brambling_1250
+handoff_margins_brambling_lp   := brambling
 
 handoff_neighbours_brambling      := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_eco  := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_meco := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_1250 := constraints/brambling_1250_neighbours.sdc
+handoff_neighbours_brambling_lp   := constraints/brambling_neighbours.sdc
 
 # The abstract keeps blockages on the signal layers only.
 HANDOFF_ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
@@ -77,10 +83,12 @@ SIGNOFF_RUN     ?= build/signoff/brambling
 SIGNOFF_RUN_ECO ?= build/signoff/brambling_eco
 SIGNOFF_RUN_MECO ?= build/signoff/brambling_meco
 SIGNOFF_RUN_1250 ?= build/signoff/brambling_1250
+SIGNOFF_RUN_LP   ?= build/signoff/brambling_lp
 handoff_signoff_brambling      := $(SIGNOFF_RUN)
 handoff_signoff_brambling_eco  := $(SIGNOFF_RUN_ECO)
 handoff_signoff_brambling_meco := $(SIGNOFF_RUN_MECO)
 handoff_signoff_brambling_1250 := $(SIGNOFF_RUN_1250)
+handoff_signoff_brambling_lp   := $(SIGNOFF_RUN_LP)
 
 # $(call signoff_libs,RUN,CORNER): the corner's libraries as the sign-off
 # run read them. It keeps a copy of those it changed (the clock gate's
@@ -353,6 +361,18 @@ handoff-lef-compare-1250-test: $(HANDOFF_GRADE)/brambling.lef $(HANDOFF_BASE)/br
 
 HANDOFF_GRADE_CHECKS := $(if $(filter brambling_1250,$(HANDOFF_REVISIONS)),handoff-lef-compare-1250 handoff-lef-compare-1250-test)
 
+# The power recovery revision drops into the base's place, so its abstract
+# must equal the base's: outline and every pin.
+HANDOFF_LP := $(HANDOFF_DIR)/brambling_lp
+
+handoff-lef-compare-lp: $(HANDOFF_LP)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+	@command -v tclsh > /dev/null || { echo "FAIL  lef_compare  tclsh not found"; exit 1; }
+	tclsh scripts/lef_compare.tcl $(HANDOFF_LP)/brambling.lef $(HANDOFF_BASE)/brambling.lef
+
+.PHONY: handoff-lef-compare-lp
+
+HANDOFF_LP_CHECKS := $(if $(filter brambling_lp,$(HANDOFF_REVISIONS)),handoff-lef-compare-lp)
+
 # ---------------------------------------------------------------------------
 # Metal-only revision against the base
 # ---------------------------------------------------------------------------
@@ -440,7 +460,7 @@ HANDOFF_MECO_CHECKS := $(if $(filter brambling_meco,$(HANDOFF_REVISIONS)),handof
   handoff-lef-compare-meco handoff-lef-compare-meco-test handoff-clock-compare-meco handoff-clock-compare-meco-test)
 
 handoff-check: $(foreach revision,$(HANDOFF_REVISIONS),handoff-lef-check-$(revision) handoff-gds-check-$(revision) \
-  handoff-liberty-check-$(revision)) $(HANDOFF_GRADE_CHECKS) $(HANDOFF_MECO_CHECKS) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
+  handoff-liberty-check-$(revision)) $(HANDOFF_GRADE_CHECKS) $(HANDOFF_MECO_CHECKS) $(HANDOFF_LP_CHECKS) handoff-lef-check-test handoff-gds-check-test handoff-liberty-check-test
 .PHONY: handoff-lef-check-test handoff-liberty-check-test handoff-check
 .NOTPARALLEL: handoff-check
 
@@ -470,17 +490,18 @@ handoff-signoff-compare-test: $(HANDOFF_BAD)/view_optimistic_func_SS.txt $(HANDO
 # ---------------------------------------------------------------------------
 
 # doc/pin_order is written from the base revision. The tables of the ECO
-# revisions and the grade, where their final databases exist, must equal
+# revisions, the grade and the power recovery revision, where their final databases exist, must equal
 # it line for line.
 pin-order: $(HANDOFF_BASE)/work/inputs.stat scripts/handoff_pin_order.tcl
 	PIN_ORDER_DB=$(handoff_db_brambling) PIN_ORDER_OUT=doc/pin_order \
 	  $(LAYOUT_RUN) scripts/handoff_pin_order.tcl > $(HANDOFF_DIR)/pin_order.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/pin_order.log; exit 1; }
 	tail -1 $(HANDOFF_DIR)/pin_order.log
-	@failed=0; for revision in brambling_eco brambling_meco brambling_1250; do \
+	@failed=0; for revision in brambling_eco brambling_meco brambling_1250 brambling_lp; do \
 	  case $$revision in \
 	    brambling_eco) db=$(handoff_db_brambling_eco) ;; \
 	    brambling_meco) db=$(handoff_db_brambling_meco) ;; \
+	    brambling_lp) db=$(handoff_db_brambling_lp) ;; \
 	    *) db=$(handoff_db_brambling_1250) ;; \
 	  esac; \
 	  if [ -f $$db ]; then \

@@ -29,9 +29,9 @@ export POST_CTS_TCL        = $(FLOW_DIR)/post_cts_lp.tcl
 # With the base's settings the tree builder gave this netlist a tree one
 # level deeper than the base's (10 against 9 levels, 976 buffers), and the
 # port registers were clocked at 332.6 ps at SS, 15.9 ps after release
-# 1.2's base (run 13c). Sink clusters of up to 64 registers give 906
+# 1.2's base (run 14c). Sink clusters of up to 64 registers give 906
 # buffers, and the port registers at 319.9 ps at SS and 188.7 ps at FF
-# (run 13e), within 10 ps of the base's 316.7 and 186.9 ps.
+# (run 14e), within 10 ps of the base's 316.7 and 186.9 ps.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -49,9 +49,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export RECOVER_SETUP_MARGIN = 10
 
 # The smallest sizes of most gates are the xp sizes, which the rest of the
-# flow bars. Barred here too, the recovery resized 1,869 cells (run 13e);
+# flow bars. Barred here too, the recovery resized 1,869 cells (run 14e);
 # with them it resized 4,625, took 114 um2 off the cells and 0.43 mW off
-# the power at the workload, and routed with no marker (run 13f).
+# the power at the workload, and routed with no marker (run 14f).
 export RECOVER_DONT_USE     = *x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 # Flip-flops with at least this setup slack in ps at SS, at their data

@@ -165,3 +165,28 @@ lp-scan-shift lp-check-slvt lp-spare-report:
 	$(LP_MAKE) $(@:lp-%=%) CHECK_DEF=$(LP_FLOW)/final/brambling.def
 
 .PHONY: lp-scan-shift lp-check-slvt lp-spare-report
+
+# ---------------------------------------------------------------------------
+# Macro clock arrival
+# ---------------------------------------------------------------------------
+
+# The clock arrival at each of the 22 macro clock pins of the base's and
+# the lp level's final layouts, at SS and FF on the extracted wires, and
+# the slack at the enables of the patch's clock gates
+LP_GATES := u_policy_lookup.u_*table*.u_gate.u_icg u_head_buffer.u_*_gate.u_icg u_chain_carry.u_gate_state6.u_icg \
+            u_option_carry.u_carry_gate.u_icg u_verdict_merge.u_held_gate.u_icg
+macro-clock-arrival:
+	@for level in brambling $(LP); do \
+	  mkdir -p build/flow/$$level/reports/macro_clocks; \
+	  REPORT_DIR=build/flow/$$level/reports/macro_clocks \
+	    REPORT_DB=build/flow/$$level/orfs/results/asap7/brambling/base/6_final.odb REPORT_WIRES=extracted \
+	    REPORT_SDC=$(FUNC_SDC) SLOW_LIBS="$(FLOW_LIBS)" FAST_LIBS="$(call corner_libs,FF)" \
+	    TYPICAL_LIBS="$(call corner_libs,TT)" PLATFORM_DIR=$(PLATFORM_DIR) GATE_PATTERNS="$(LP_GATES)" \
+	    $(LAYOUT_RUN) flow/report_macro_clocks.tcl > build/flow/$$level/reports/macro_clocks/macro_clocks.log 2>&1 \
+	    || { tail -5 build/flow/$$level/reports/macro_clocks/macro_clocks.log; exit 1; }; \
+	done
+	cat build/flow/$(LP)/reports/macro_clocks/gates.txt
+	paste build/flow/brambling/reports/macro_clocks/macro_clocks.txt build/flow/$(LP)/reports/macro_clocks/macro_clocks.txt \
+	  | awk '{printf "%-45s base %7s %7s   lp %7s %7s\n", $$1, $$2, $$3, $$6, $$7}'
+
+.PHONY: macro-clock-arrival

@@ -853,3 +853,87 @@ following table.
        the spares may take at most 1% of the core.
      - The floorplan check's two figures (``check-floorplan``), which
        refuse four times the spare set (``check-floorplan-spares-test``).
+
+9 Review of the power recovery plan
+===================================
+
+The plan's section 14 (the power recovery revision ``brambling_lp``) was
+reviewed with the specification, the whole plan and the built design's
+RTL, flow hooks, run records and macro views. The faults found and their
+fixes are given in the following table. The runs named are those of
+``runs/runs.rst`` from run 013 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - The base synthesizes to 15,786.2 of the 15,789.8 um2 that 48% of
+       the fixed core allows. One gate for each table and for each head
+       buffer clock pin (22 gates of 0.262 um2) adds 5.8 um2, 48.006%, and
+       the floorplan check fails on the first synthesis, before any
+       register enable adds its own gate.
+     - The patch adds six table gates and one shared write gate and one
+       shared read gate for the head buffer, and register enables only
+       where the gate replaces hold multiplexers.
+     - The floorplan check's starting utilization of the lp netlist, at
+       most 48% of the fixed core (``check-floorplan-lp``), as for every
+       level. With the eight macro gates alone the lp netlist came to
+       15,791.2 um2 (run 14a), over the bound by 1.4 um2, because
+       synthesis maps the changed design differently; the three register
+       enables that replace hold multiplexers are part of the patch for
+       that reason (run 14c onward).
+   * - L2
+     - high
+     - The base's clock-tree hooks disconnect every macro clock pin,
+       including those behind a gate, and hang each macro on a buffer
+       from the nearest ungated leaf, so the gates drive nothing and the
+       power stays at about 176.6 mW while every functional run passes.
+     - The lp level has its own macro clock step (``flow/cts_lp.tcl``,
+       ``flow/post_cts_lp.tcl``): each gate's clock input comes off the
+       clock net before the tree and is tapped after it, a BUFx12 stands
+       between the gate and each pin, and ``rclk`` and ``wclk`` are on
+       separate nets. The released levels' hooks are unchanged.
+     - ``make macro-clocks-lp``, which finds each of the 22 macro clock
+       pins driven from its gate through buffers alone with the gate's
+       enable on that macro's access net, and which refuses the base's
+       layout, built with the base's hooks (``macro-clocks-lp-test``);
+       the power check's macro group in the lp run records.
+   * - L3
+     - medium
+     - The plan's 16 to 17 mW is 16.1 mW over the whole workload run,
+       which includes the loading writes, 9.1%. With the head buffer's
+       0.5 mW, 160.1 mW remains against the goal, so 10% rests on
+       registers and layout that the plan did not estimate.
+     - The goal is 158.9 mW. Register candidates are listed with their mW
+       from the base's instance powers before any is changed, and the
+       rest is named as coming from them and the layout; a miss after
+       three well-founded attempts is listed with its best figure.
+     - The baseline table by unit and rank (``runs/013_power_baseline.rst``,
+       made by ``scripts/power_table.py``); the lp run records with the
+       saving of each change (``runs/014_power_recovery.rst``).
+   * - L4
+     - medium
+     - A gate within a few microns of the pin and driving it directly
+       has an output edge of about 225 ps at TT and 370 ps at SS into the
+       macro's 25 fF clock pin, against the 60 ps clock-pin bar, and
+       repair does not resize clock cells.
+     - A BUFx12 between each gate and its pin; each gate's tap early
+       enough for the gate's and buffer's delay; the macro pins'
+       arrivals held near the base's.
+     - Sign-off's clock-pin slew (``clocks``) on the lp level; the 22
+       macro pin arrivals against the base's in the lp run record; setup
+       of the table-read and head-buffer classes (``classes-lp``).
+
+The review also showed that the kit's macro model drives ``rd_out``
+unknown when ``ce_in`` is low, so a stopped macro does not hold its
+outputs. Every table output is masked by its read flag at rank 11 and
+head-out takes the buffer's data only in cycles that read it; the
+four-state reset run on the lp RTL (``lp-reset-xcheck``) and the locked
+testbench on the lp RTL (``bench-lp``) cover that.

@@ -986,3 +986,80 @@ again, at twice the usual spacing on M4 to M7 to keep their coupling into
 the wires beside them small, and every clock net near them is held as
 fixed wiring meanwhile. The picture frames in red the 12 clusters whose
 spares the change uses.
+
+14 Power recovery revision
+==========================
+
+14.1 Level
+----------
+
+The power recovery revision ``brambling_lp`` has the base revision's
+function in every cycle, outline, pins and pin order, macros and their
+places, supply straps, spare clusters, 16 chains, clocks, modes and port
+budgets, so that it drops into the base's place in the chip. Its goal is
+the power at the workload at TT, at most 158.9 mW, 10% below the base's
+176.64 mW (release 1.3). Its RTL is the base's with two patches applied to
+a copy (``lp/rtl.patch``, ``lp/enables.patch``); its model and testbench
+are the base's, unpatched. Its layout is built by the shared flow with the
+settings of ``flow/brambling_lp.mk`` and signed off by
+``signoff/brambling_lp.toml``, which holds the base's modes and ports.
+
+14.2 Where the power goes
+-------------------------
+
+The base's power at the workload is set out by ``scripts/power_table.py``
+from its sign-off power run: the groups, the instance powers by unit and
+kind of cell, the 22 macro clock pins with the cycles in which each macro
+is accessed, the registers by unit and rank, and the registers clocked
+while they hold their value. Each table macro's clock pin draws its
+energy on every edge of its clock whether ``ce_in`` is high or not, and
+the tables are accessed in 332 to 1,974 of the workload's 4,416 cycles.
+
+14.3 Changes
+------------
+
+- Each table's clock goes through a clock gate of the design's own kind
+  (``clock_gate``) inside the table wrapper, enabled by the signal on its
+  ``ce_in``. The head buffer's eight write clocks share one gate enabled by
+  its write, and its eight read clocks one enabled by its read; the
+  wrapper of a head buffer macro takes the two clocks apart. Every gate's
+  test enable is ``scan_en``, which holds it open in shift.
+- The chain state of rank 6 (45 bits), the option carry of rank 5 (20 bits)
+  and the held verdict of rank 12 (9 bits) load on their rank's beat and
+  hold otherwise. A gate open in those beats and in reset replaces their
+  hold multiplexers. The other wide registers already sit behind their
+  rank's gate, open on every beat, or load in every cycle.
+- The lp level's own macro clock step (``flow/cts_lp.tcl`` and
+  ``flow/post_cts_lp.tcl``) takes the eight gates' clock inputs and the 22
+  macro clock pins off their nets before the tree. After it, each pin gets
+  a BUFx12 of its own, 3 um out from its macro's pin edge, on a net of its
+  own. A table's gate stands beside its buffer and drives it; each head
+  buffer gate stands in the middle of the eight macros and drives a BUFx12
+  that drives one BUFx12 for each side's four macro buffers. Each gate's
+  clock input is tapped from the built tree at the level, up to five
+  above the ungated leaf nearest the gate, that brings its macro pins
+  nearest the flip-flops' mean arrival at SS.
+- The tree builder takes sink clusters of up to 64 registers. With the
+  base's settings it built this netlist a tree one level deeper than the
+  base's, which clocked the port registers 15.9 ps after release 1.2's
+  base at SS.
+- After routing and the slew and hold repair, the cells of paths with
+  setup slack are made smaller, keeping 10 ps of setup slack at SS on the
+  extracted wires, with the xp sizes, the smallest of most gates, allowed
+  in this step alone. Then each flip-flop with at least 30 ps of setup
+  slack at its data input and output takes the RVT scan flip-flop, whose
+  clock pin draws about 4% less energy per edge, on the same wires, and
+  gives it back where a path keeps less than the setup or hold margin.
+  Only what changed is routed again (``flow/recover_power.tcl``).
+
+14.4 Verification
+-----------------
+
+The locked testbench runs unedited on the lp RTL (``make bench-lp``), and
+the four-state reset run on it (``make lp-reset-xcheck``). Each gate
+enable of the patch is stuck at 0 and at 1 on a copy of the patched RTL,
+and the locked testbench runs on each (``make lp-mutants``): every enable
+stuck at 0 must be killed; a macro gate's enable stuck at 1 only clocks
+idle macros, and survives. ``make macro-clocks-lp`` finds each macro clock
+pin of the routed layout driven from its gate through buffers alone, with
+the gate enabled by that macro's access net.

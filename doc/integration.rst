@@ -326,15 +326,22 @@ The supply pins are the block's ``VDD`` and ``VSS`` grid straps (run 004):
 24 of each net on M9, 0.48 um wide and running the core's height, and 38 on
 M8 (15 ``VDD`` and 23 ``VSS`` shapes in the abstract). The top's grid
 connects to the M9 straps. The static drop at the workload, against the
-specification's 3% on each rail, is given in the following table (run 3d,
-check ir, at 0.70 V).
+specification's 3% on each rail, is given for every level in the following
+table (check ir, at 0.70 V): the four released levels from release 1.3's
+sign-off (run 012), the power recovery revision from its sign-off (run
+014). The worst point of every level is at head buffer slot 0 on ``VDD``
+and slot 1 on ``VSS``.
 
-====  ============  ===========================  ==================  ==========
-Rail  Block's drop  Worst point                  Share of 3% used    Left over
-====  ============  ===========================  ==================  ==========
-VDD   1.46%         head buffer slot 0, 10.2 mV  49%                 1.54%
-VSS   2.01%         head buffer slot 1, 14.1 mV  67%                 0.99%
-====  ============  ===========================  ==================  ==========
+==================  ==========  ==========  ===============================
+Level               VDD         VSS         Run
+==================  ==========  ==========  ===============================
+``brambling``       1.46%       2.01%       012 (release 1.3)
+``brambling_eco``   1.46%       2.01%       012 (release 1.3)
+``brambling_1250``  1.51%       2.08%       012 (release 1.3)
+``brambling_meco``  1.46%       2.01%       012 (release 1.3)
+``brambling_lp``    1.45%       2.00%       014 (whole sign-off, not a
+                                            release)
+==================  ==========  ==========  ===============================
 
 The drops of the chip's grid and of the block add. Where the chip keeps the
 3% limit for the whole path, the top's grid from the bumps to the block's
@@ -342,30 +349,49 @@ M9 straps therefore has the remainder, 10.8 mV on ``VDD`` and 6.9 mV on
 ``VSS`` at 0.70 V. The block's figure was taken with ideal supplies on the
 24 M9 pin shapes of each net, at the instance powers of the workload run at
 TT. Each macro draws its Liberty power plus the specification's figure, 3
-mW per 256x64 table and 2.5 mW per two-port macro, which gives 6.34 mW per
-table and 9.08 mW per head buffer macro (run 3d).
+mW per 256x64 table and 2.5 mW per two-port macro, which gave 6.34 mW per
+table and 9.08 mW per head buffer macro in the base (run 3d). Release
+1.4, which will give these figures for all five levels from one clean
+checkout, has not been run.
 
 7 Power
 =======
 
 The power of one block at the workload (``test=workload``: 595.24 Mpps
-and 609.52 Gb/s, ``func`` mode, TT, ``clk`` at 0.84 ns) is given in the
-following table (run 3d, check power, with the macros split by its
-instance powers). Sixteen blocks draw 2.81 W.
+and 609.52 Gb/s, ``func`` mode, TT, ``clk`` at 0.84 ns; the grade at 625
+Mpps and 0.800 ns) is given for every level in the following table (check
+power). The four released levels' figures come from release 1.3's
+sign-off (run 012) and the power recovery revision's from its sign-off
+(run 014); the groups of the base come from run 013, a power check of
+the base built again at release 1.3's commit, which gave the same total.
+Sixteen blocks of the base draw 2.83 W, and sixteen of the power recovery
+revision 2.52 W.
 
-===================================  =========
-Group                                Power
-===================================  =========
-Macros, their Liberty power          72.69 mW
-Macros, the specification's figures  38.00 mW
-Sequential cells                     33.37 mW
-Combinational cells                  18.66 mW
-Clock network                        12.91 mW
-Total                                175.63 mW
-===================================  =========
+==================  =========  ===============================
+Level               Power      Run
+==================  =========  ===============================
+``brambling``       176.64 mW  012 (release 1.3), 013
+``brambling_eco``   176.72 mW  012 (release 1.3)
+``brambling_1250``  182.97 mW  012 (release 1.3)
+``brambling_meco``  176.65 mW  012 (release 1.3)
+``brambling_lp``    157.58 mW  014 (whole sign-off, not a
+                               release)
+==================  =========  ===============================
 
-The total holds internal, switching and leakage power (1.88 mW of
-leakage). The activity comes from a simulation without cell delays and
+===================================  =========  =========
+Group, base                          Run 013    Run 3d
+===================================  =========  =========
+Macros                               110.66 mW  110.69 mW
+Sequential cells                     33.56 mW   33.37 mW
+Combinational cells                  19.31 mW   18.66 mW
+Clock network                        13.10 mW   12.91 mW
+Total                                176.64 mW  175.63 mW
+===================================  =========  =========
+
+The total holds internal, switching and leakage power (1.87 mW of
+leakage in run 013). The macros' group holds their Liberty power (72.7 mW
+in the base, almost all of it clock-pin energy on every edge) and the
+specification's figures (38.0 mW). The activity comes from a simulation without cell delays and
 leaves out glitch power. Scan shift was not simulated for power.
 
 8 Estimates
@@ -559,3 +585,52 @@ resized or moved. The
 revision's timing views equal the base's at every port except
 ``out_verdict[31:30]``, and its figures come from its own sign-off run,
 which the README names.
+
+13 Power recovery revision brambling_lp
+=======================================
+
+The power recovery revision ``brambling_lp`` has the base revision's
+function in every cycle, its outline, pins and pin order, modes, port
+budgets and 16 scan chains, and can take the base's place in the chip.
+Its abstract equals the base's in outline and all 1,159 pins, and its
+port registers are clocked at 319.6 ps at SS and 188.5 ps at FF in the
+flow's final clock report, within 10 ps of release 1.2's base (run 014).
+Its power at the workload against the base's is given in the following
+table (check power at TT; the base from run 013, the lp level from run
+014, its whole sign-off, which is not a release).
+
+===================================  ==========  ==========  ==========
+Group                                Base        lp          Difference
+===================================  ==========  ==========  ==========
+Macros (Liberty and the              110.66 mW   94.02 mW    -16.65 mW
+specification's figures)
+Sequential cells                     33.56 mW    32.23 mW    -1.33 mW
+Combinational cells                  19.31 mW    19.00 mW    -0.32 mW
+Clock network                        13.10 mW    12.34 mW    -0.77 mW
+Total                                176.64 mW   157.58 mW   -19.05 mW
+Internal                             111.43 mW   92.80 mW    -18.63 mW
+Switching                            25.35 mW    24.95 mW    -0.39 mW
+Leakage                              1.87 mW     1.84 mW     -0.03 mW
+===================================  ==========  ==========  ==========
+
+Sixteen blocks draw 2.52 W in place of 2.83 W at the workload, 0.30 W
+less, and the static drop is 1.45% on ``VDD`` and 2.00% on ``VSS``, as the
+base's. Most of the saving is in the tables, whose clocks now stop in
+the cycles in which they are neither read nor written; it therefore
+grows where the tables are used less than in the workload, and the head
+buffer's two gates save about 51 mW more when head-in is idle (an
+estimate from the macro's clock-pin energy, not measured).
+
+Where it differs from the base for the chip:
+
+* Setup slack at SS is +15.5 ps against the base's +30.4 ps, because
+  the layout's power recovery gives paths' slack above 10 ps to smaller
+  cells and to RVT flip-flops. Hold at FF is +7.4 ps (+4.9 in the base).
+* Each table's clock and the head buffer's write and read clocks go
+  through clock gates whose test enable is ``scan_en``: in ``shift``
+  every gate is open, as the base's macros are clocked; in ``capture`` a
+  gate follows its functional enable, so a table is clocked in a capture
+  cycle only where the captured state reads or writes it.
+* The macro clock pins are clocked at 299.1 to 325.2 ps at SS (the
+  base's at 300.6 to 340.3 ps on the same extraction).
+* Its views are built and checked as the base's (run 014).

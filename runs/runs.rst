@@ -50,6 +50,15 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 012    2908a23    ECO final   +15.9    0.0      +5.1     -         0      12,848    90,668  012_release
 012    2908a23    1250 final  +18.0    0.0      +8.0     -         0      12,868    92,069  012_release
 012    2908a23    meco final  +18.6    0.0      +5.1     -         0      12,827    90,486  012_release
+013    f045a07    final       +18.7    0.0      +5.1     -         0      12,827    90,486  013_power_baseline
+14a    (trial)    lp final    +24.7    0.0      +5.4     -         0      13,117    93,911  014_power_recovery
+14b    (trial)    lp final    +5.1     0.0      +5.3     -         0      12,977    93,912  014_power_recovery
+14c    (trial)    lp final    +14.0    0.0      +8.8     -         0      12,879    92,164  014_power_recovery
+14d    (trial)    lp final    +4.4     0.0      +8.7     -         0      12,932    92,788  014_power_recovery
+14e    (trial)    lp final    -1.1     -1.2     +8.2     -         0      12,999    94,063  014_power_recovery
+14f    (trial)    lp final    +13.1    0.0      +8.3     -         0      12,929    94,061  014_power_recovery
+14g    (trial)    lp final    +10.1    0.0      +8.3     -         0      12,929    94,061  014_power_recovery
+014    c44e291    lp final    +10.1    0.0      +8.3     -         0      12,929    94,061  014_power_recovery
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -82,3 +91,13 @@ each level's whole sign-off with ``--record`` is part of its run. Run
 release bars, and their views. The hold column of runs 010 to 012 is the
 flow's own at FF, where the sign-off read +4.9 ps (+7.6 ps for the
 grade).
+Run 013 builds the base again at release 1.3's commit and sets out where
+its power at the workload goes, the baseline of the power recovery
+revision ``brambling_lp``. Runs 14a to 14g are trials of that revision,
+each judged on the sign-off's power check alone; their commit is given
+as "(trial)" because each was built from settings given on the command
+line or from a working tree, as their record says. Run 014 is the
+revision built from its committed settings, whose final DEF equals run
+14g's, with its whole sign-off with ``--record``. Runs 14b and 14e were
+not signed off for timing as a whole; 14e's timing alone read +13.3 ps of
+setup at SS in the sign-off.

@@ -54,6 +54,24 @@ brambling_eco,setup_slack_ns,0.027752
 brambling_eco,synth_cells,66491
 brambling_eco,timed_endpoints,96789
 brambling_eco,wire_length_um,746340
+brambling_lp,bench_beat_rate_gbps,609.52
+brambling_lp,bench_cycles,4416
+brambling_lp,bench_head_rate_mpps,595.24
+brambling_lp,bench_verdict_latency_cycles,14
+brambling_lp,bench_window_end_ns,3700.2
+brambling_lp,bench_window_start_ns,676.2
+brambling_lp,cell_area_um2,12929.4
+brambling_lp,core_area_um2,32895.5
+brambling_lp,die_area_um2,33732.4
+brambling_lp,excepted_endpoints,0
+brambling_lp,exceptions,9
+brambling_lp,hold_slack_ns,0.007446
+brambling_lp,period_ns,0.84
+brambling_lp,power_mw,157.583
+brambling_lp,setup_slack_ns,0.015471
+brambling_lp,synth_cells,66636
+brambling_lp,timed_endpoints,96708
+brambling_lp,wire_length_um,743248
 brambling_meco,bench_beat_rate_gbps,609.52
 brambling_meco,bench_cycles,4416
 brambling_meco,bench_head_rate_mpps,595.24

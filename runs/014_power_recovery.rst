@@ -275,7 +275,23 @@ The views of the lp level were not written into the clock advance table
 of the integration notes (``make clock-advance``), which reads every
 level's views.
 
-7 Not run
+7 The lp level from a clean checkout with the release bars
+==========================================================
+
+On a fresh clone of commit ``7f53506`` beside the lock, with ``build/``
+linked to an empty folder, ``make final-lp`` built the lp level in 7
+minutes at 8 threads, and its final DEF equals run 014's byte for byte.
+``signoff run signoff/brambling_lp.toml --release`` then gave::
+
+    PASS  lock, record (20 of 20 figures equal to runs/signoff.csv), and
+          every check of run 014
+    SIGNOFF PASS brambling_lp: 29 passed; not applicable: frozen, antenna,
+          rebuilt, levels, faults
+
+This is the lp level alone, not release 1.4: the four released levels
+were not signed off in this clone, and ``make signoff`` was not run.
+
+8 Not run
 =========
 
 - Release 1.4: no fresh clone was signed off with the release bars; the

@@ -159,7 +159,8 @@ power-table-test:
 # ---------------------------------------------------------------------------
 
 # The project's own checks of the lp level, after its sign-off
-LP_OWN_CHECKS := lp-reset-xcheck lp-scan-shift lp-check-slvt lp-spare-report macro-clocks-lp lp-mutants clock-arrival
+LP_OWN_CHECKS := lp-reset-xcheck lp-scan-shift lp-check-slvt lp-spare-report macro-clocks-lp lp-equivalence lp-mutants \
+                 clock-arrival
 
 lp-scan-shift lp-check-slvt lp-spare-report:
 	$(LP_MAKE) $(@:lp-%=%) CHECK_DEF=$(LP_FLOW)/final/brambling.def
@@ -190,3 +191,19 @@ macro-clock-arrival:
 	  | awk '{printf "%-45s base %7s %7s   lp %7s %7s\n", $$1, $$2, $$3, $$6, $$7}'
 
 .PHONY: macro-clock-arrival
+
+# ---------------------------------------------------------------------------
+# Equivalence of the final netlist
+# ---------------------------------------------------------------------------
+
+# The lp level's final netlist, after the power recovery's resizing and
+# threshold swaps, against the patched RTL
+lp-equivalence: $(LP_SRC)/design.json
+	@test -f $(LP_FLOW)/orfs/results/asap7/brambling/base/6_final.odb || { echo "FAIL  lp_equivalence  no final database"; exit 1; }
+	mkdir -p $(LP_CHECKS)
+	NETLIST_DB=$(LP_FLOW)/orfs/results/asap7/brambling/base/6_final.odb NETLIST_OUT=$(LP_CHECKS)/brambling.v \
+	  $(LAYOUT_RUN) flow/write_netlist.tcl > $(LP_CHECKS)/netlist.log 2>&1
+	$(call equivalence,$(LP_CHECKS)/equivalence,$(LP_CHECKS)/brambling.v,$(LP_FLOW)/synth/stages,$(LP_RTL))
+	@echo "LP-EQUIVALENCE PASS: the lp level's final netlist equals the patched RTL"
+
+.PHONY: lp-equivalence

@@ -246,6 +246,12 @@ option walk +10.3 ps (+18.7), option network +10.1 ps (+21.7), carry loops
   of the base and the lp level against release 1.2 (+2.9 ps at SS, +1.6
   ps at FF) passed. The arrival comparison of all five levels was not
   run here, as the other three levels were not built on this machine.
+- The project's own equivalence run of the final netlist, after the
+  recovery's resizing and threshold swaps, against the patched RTL
+  (``make lp-equivalence``) ended ``EQUIVALENT`` (exit 0), with scan held
+  off, registers free and the 14 macros compared at their pins; the
+  99,626 instances that it dropped from the netlist are its fill, tap and
+  decap cells.
 
 6 Views
 =======
@@ -298,5 +304,3 @@ were not signed off in this clone, and ``make signoff`` was not run.
   base was built again and its power measured (run 013), and the ECO
   revision, the grade and the metal-only revision were not built in this
   run.
-- The project's own equivalence run on the lp netlist; the sign-off's
-  equivalence check passed.

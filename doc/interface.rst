@@ -72,6 +72,7 @@ except where section 2.2 gives it.
   The head length *L* is the sum of the counts, 1 to 256.
 * ``in_profile`` is sampled on the first beat and applies to the whole head.
 * Heads follow each other with no gap, or with any number of idle cycles.
+  Idle cycles may also fall between the beats of a head.
   There is no backpressure, so a beat may arrive in every cycle, and a
   one-beat head may follow a one-beat head in the next cycle.
 * A head of 256 bytes may be the first 256 bytes of a longer packet. A head
@@ -136,7 +137,8 @@ chain starts on a multiple of 8.
 A fragment header is non-first when its fragment offset, the upper 13 bits
 of bytes *p* + 2 and *p* + 3, is not zero. A non-first fragment ends the
 chain after itself. The header that follows it is a payload fragment, so no
-upper-layer header is taken and no upper-layer lookup is made.
+upper-layer header is taken and no upper-layer lookup is made. That
+header sets no header-map bit and raises no cause, and the offset reads 0.
 
 3.2 Stop header
 ---------------
@@ -177,8 +179,10 @@ next option starts at *q* + 2 + byte *q* + 1. Type 1 is PadN.
 
 The walk ends when it reaches or passes the header's end *p* + *n*. If the
 walk passes the end, the last option runs past its header, which is
-malformed (section 5). The option start bytes are the bytes *q* that the
-walk visits before the end, and only those with *q* < *L* count.
+malformed (section 5). A non-Pad1 option that starts at its header's last
+byte runs past the end, also when its length byte is at or past *L*. The
+option start bytes are the bytes *q* that the walk visits before the end,
+and only those with *q* < *L* count.
 
 An option's type byte and length byte may fall in different beats, and an
 option may cover one or more whole beats.
@@ -284,7 +288,8 @@ most 248.
 
 The header map has one bit for each kind of extension header that the chain
 reached at a position *p* < *L*, as given in the following table. The stop
-header sets its bit too when it is an extension header.
+header sets its bit too when it is an extension header that starts before
+*L*.
 
 ===  ==============================
 Bit  Header types
@@ -438,7 +443,11 @@ The settings of the test ports are given in the following table.
 
 The clock is selected by a plain AND-OR gate, which is not glitch free.
 ``scan_mode`` must therefore change only while both ``clk`` and
-``scan_clk`` are stopped low.
+``scan_clk`` are stopped low. Either clock may be stopped low between two
+rising edges, and ``scan_mode`` changed while both are, without loss of
+state. After the ``shift`` mode the tables and the head buffer hold
+unknown data, so the host resets the block and writes all 768 entries
+again.
 
 11 ECO revision
 ===============

@@ -47,7 +47,7 @@ eco-function: eco-source
 # own, and the last line counts all three lanes.
 CI_STEPS := function eco-function flow-ci spare-report-place check-floorplan-spares-test reset-xcheck \
             reset-xcheck-test scan-shift scan-shift-test check-slvt check-slvt-test eco-count-test \
-            eco-clock-leaves-test mutant-proofs mutant-proofs-test
+            eco-clock-leaves-test mutant-proofs mutant-proofs-test port-budgets-test
 CI_GRADE_STEPS   := grade-sources-check grade-sources-check-test bench-1250 flow-ci-1250 spare-report-place-1250 \
                     meco-function meco-map-check-test meco-routes-test spare-report-test clock-arrival-test \
                     clock-advance-test

@@ -8,12 +8,11 @@
 # Mode
 # ---------------------------------------------------------------------------
 
-# In capture, scan_mode selects scan_clk in the clock mux, and scan_en
-# keeps every scan flop on its functional input and every clock gate on
-# its functional enable. The tester pulses scan_clk once between two
-# shifts, so every functional path runs on scan_clk.
+# In capture, scan_mode selects scan_clk in the clock mux. It changes
+# only while both clocks are stopped, so it is held. The tester pulses
+# scan_clk once between two shifts, so every functional path runs on
+# scan_clk.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # The functional clock is stopped while the tester captures.
 set_case_analysis 0 [get_ports clk]
@@ -64,6 +63,11 @@ set_input_delay  {*}$clock_reference -max 1000 [get_ports scan_in*]
 set_input_delay  {*}$clock_reference -min 0    [get_ports scan_in*]
 set_output_delay {*}$clock_reference -max 1000 [get_ports scan_out*]
 set_output_delay {*}$clock_reference -min 0    [get_ports scan_out*]
+
+# scan_en falls before the capture edge and rises after it, with the scan
+# ports' budget to every scan flop and every clock gate's test enable.
+set_input_delay  {*}$clock_reference -max 1000 [get_ports scan_en]
+set_input_delay  {*}$clock_reference -min 0    [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Head ports and reset

@@ -27,26 +27,23 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # ---------------------------------------------------------------------------
 
 # func: scan_mode selects clk in the block's clock mux, and scan_en holds
-# the scan flops on their functional inputs. shift: both are 1. capture:
-# scan_mode selects scan_clk, and scan_en holds the functional inputs.
+# the scan flops on their functional inputs. shift and capture: scan_mode
+# selects scan_clk, and scan_en is timed as an input.
 switch $::brambling_mode {
   func {
     set scan_mode_value 0
-    set scan_en_value   0
     set port_clock      clk
     set input_budget    340
     set output_budget   380
   }
   shift {
     set scan_mode_value 1
-    set scan_en_value   1
     set port_clock      scan_clk
     set input_budget    1000
     set output_budget   1000
   }
   capture {
     set scan_mode_value 1
-    set scan_en_value   0
     set port_clock      scan_clk
     set input_budget    1000
     set output_budget   1000
@@ -56,7 +53,9 @@ switch $::brambling_mode {
   }
 }
 set_case_analysis $scan_mode_value [get_ports scan_mode]
-set_case_analysis $scan_en_value   [get_ports scan_en]
+if {$::brambling_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ---------------------------------------------------------------------------
 # Port drivers and loads
@@ -90,3 +89,10 @@ set_input_delay  -clock $port_clock -max $input_budget  [get_ports scan_in*]
 set_input_delay  -clock $port_clock -min 0              [get_ports scan_in*]
 set_output_delay -clock $port_clock -max $output_budget [get_ports scan_out*]
 set_output_delay -clock $port_clock -min 0              [get_ports scan_out*]
+
+# In shift and capture the tester switches scan_en between the shift edges
+# and the capture edge, within the scan ports' budget.
+if {$::brambling_mode ne "func"} {
+  set_input_delay -clock $port_clock -max $input_budget [get_ports scan_en]
+  set_input_delay -clock $port_clock -min 0             [get_ports scan_en]
+}

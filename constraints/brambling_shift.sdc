@@ -8,10 +8,9 @@
 # Mode
 # ---------------------------------------------------------------------------
 
-# In shift, scan_mode selects scan_clk in the clock mux, and scan_en puts
-# every scan flop on its scan input and holds every clock gate open.
+# In shift, scan_mode selects scan_clk in the clock mux. It changes only
+# while both clocks are stopped, so it is held.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The functional clock is stopped while the tester shifts.
 set_case_analysis 0 [get_ports clk]
@@ -62,6 +61,12 @@ set_input_delay  {*}$clock_reference -max 1000 [get_ports scan_in*]
 set_input_delay  {*}$clock_reference -min 0    [get_ports scan_in*]
 set_output_delay {*}$clock_reference -max 1000 [get_ports scan_out*]
 set_output_delay {*}$clock_reference -min 0    [get_ports scan_out*]
+
+# scan_en is high on the shift edges, falls before the capture edge and
+# rises after it. It keeps the scan ports' budget to every scan flop and
+# every clock gate's test enable.
+set_input_delay  {*}$clock_reference -max 1000 [get_ports scan_en]
+set_input_delay  {*}$clock_reference -min 0    [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # Head ports and reset

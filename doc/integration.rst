@@ -163,7 +163,12 @@ Input driver, output load         ``BUFx2_ASAP7_75t_R``, 4 fF
 
 The 340 ps assume the L2 parser abutting head-in, and the 380 ps assume
 match-action one channel away from head-out. In ``shift`` and ``capture``
-every port has the tester's budget of a quarter of the scan period. The
+every port but ``scan_mode`` has the tester's budget of a quarter of the
+scan period. ``scan_mode`` is held by case analysis in every mode, and
+``scan_en`` in ``func`` alone. In ``shift`` and ``capture`` the tester
+lowers ``scan_en`` after the last shift edge and raises it after the
+capture edge, and both edges are timed to all 15,346 scan flops and 112
+clock gates of the base (run 015). The
 neighbours' constraints (``constraints/brambling_neighbours.sdc``,
 ``brambling.sdc`` in the hand-off) stand alone. They hold both clocks as
 asynchronous, the same uncertainty, driver (kept off the clocks), load and

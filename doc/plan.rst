@@ -269,6 +269,14 @@ the base found the same 32,129 hold endpoints in both modes, each within
 1.1 ps of its ``func`` slack and never below it, at SS, TT and FF (run
 007).
 
+``scan_en`` is held at 0 in ``func`` alone. In ``shift`` and ``capture`` it
+is an input with the scan ports' budget, because the tester lowers it
+between the last shift edge and the capture edge and raises it after the
+capture edge. Its buffer tree (section 6.3) is repaired for slew, and its
+paths to the scan enables of the flops and the test enables of the clock
+gates are left to the sign-off, which finds more than 1.4 ns of setup
+slack and 74 ps of hold slack on them in the base (run 015).
+
 6.2 Reset
 ---------
 

@@ -179,3 +179,34 @@ eco-room: $(ROOM_DEF)
 	  $(LAYOUT_RUN) scripts/eco_room.tcl > $(CHECK_BUILD)/eco_room.log 2>&1 || { tail -5 $(CHECK_BUILD)/eco_room.log; exit 1; }
 	cat $(CHECK_BUILD)/eco_room.txt
 .PHONY: eco-room
+
+# ---------------------------------------------------------------------------
+# Port budgets in every mode
+# ---------------------------------------------------------------------------
+
+# Every port that a level's configuration budgets in a mode must be timed
+# there, not held by case analysis, as the sign-off's own tables read the
+# constraints. The sign-off judges the budgets of timed ports only.
+PORT_BUDGET_CASES := tests/cases/port_budgets
+port_budgets = python3 scripts/check_port_budgets.py --config $(1) --timing $(2) $(3)
+
+port-budgets-%:
+	@$(call port_budgets,signoff/$*.toml,build/signoff/$*/timing)
+
+port-budgets-test:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call port_budgets,$(PORT_BUDGET_CASES)/config.toml,$(PORT_BUDGET_CASES)/held,--corners SS) \
+	  > $(CHECK_BUILD)/port_budgets_held.log; \
+	  test $$? -eq 1 && grep -q 'shift SS: scan_en has an input budget but is held at 1' $(CHECK_BUILD)/port_budgets_held.log \
+	  && grep -q 'capture SS: scan_en has no input delay' $(CHECK_BUILD)/port_budgets_held.log \
+	  || { cat $(CHECK_BUILD)/port_budgets_held.log; echo "PORT-BUDGETS-TEST FAIL: a budgeted scan_en under case analysis passed"; exit 1; }
+	@$(call port_budgets,$(PORT_BUDGET_CASES)/config.toml,$(PORT_BUDGET_CASES)/missing,--corners SS) \
+	  > $(CHECK_BUILD)/port_budgets_missing.log; \
+	  test $$? -eq 1 && grep -q '^FAIL  port_budgets  cannot read' $(CHECK_BUILD)/port_budgets_missing.log \
+	  || { cat $(CHECK_BUILD)/port_budgets_missing.log; echo "PORT-BUDGETS-TEST FAIL: missing tables passed"; exit 1; }
+	@$(call port_budgets,$(PORT_BUDGET_CASES)/config.toml,$(PORT_BUDGET_CASES)/timed,--corners SS) \
+	  || { echo "PORT-BUDGETS-TEST FAIL: the timed constraints were refused"; exit 1; }
+	@cat $(CHECK_BUILD)/port_budgets_held.log
+	@echo "PORT-BUDGETS-TEST PASS: the check refused scan_en held in shift and capture, and missing tables"
+
+.PHONY: port-budgets-test

@@ -400,8 +400,9 @@ final: $(FINAL_DIR)/brambling.gds
 # ---------------------------------------------------------------------------
 
 # The whole sign-off of each level, base first, each followed by the
-# project's own checks of that level. Every step runs, and the target
-# fails if one of them failed. SIGNOFF_FLAGS may add --record or --release.
+# project's own checks of that level and the check of its port budgets.
+# Every step runs, and the target fails if one of them failed.
+# SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LEVELS  ?= brambling brambling_eco brambling_1250 brambling_meco brambling_lp
 BASE_OWN_CHECKS := reset-xcheck scan-shift check-slvt spare-report
@@ -420,7 +421,7 @@ signoff: final eco-layout eco-synth $(if $(filter brambling_1250,$(SIGNOFF_LEVEL
 	    brambling_lp)  checks="$(LP_OWN_CHECKS)"; extra="" ;; \
 	    *)             checks="$(GRADE_OWN_CHECKS)"; extra="" ;; \
 	  esac; \
-	  for check in $$checks; do \
+	  for check in $$checks port-budgets-$$level; do \
 	    steps=$$((steps + 1)); \
 	    $(MAKE) --no-print-directory $$check $$extra || failed=$$((failed + 1)); \
 	  done; \

@@ -27,13 +27,13 @@ brambling_1250,cell_area_um2,12868.2
 brambling_1250,core_area_um2,32895.5
 brambling_1250,die_area_um2,33732.4
 brambling_1250,excepted_endpoints,0
-brambling_1250,exceptions,9
+brambling_1250,exceptions,7
 brambling_1250,hold_slack_ns,0.007563
 brambling_1250,period_ns,0.8
 brambling_1250,power_mw,182.968
 brambling_1250,setup_slack_ns,0.030554
 brambling_1250,synth_cells,67514
-brambling_1250,timed_endpoints,96675
+brambling_1250,timed_endpoints,127591
 brambling_1250,wire_length_um,733869
 brambling_eco,bench_beat_rate_gbps,609.52
 brambling_eco,bench_cycles,4416
@@ -46,13 +46,13 @@ brambling_eco,core_area_um2,32895.5
 brambling_eco,die_area_um2,33732.4
 brambling_eco,eco_cells_added_or_moved,182
 brambling_eco,excepted_endpoints,0
-brambling_eco,exceptions,9
+brambling_eco,exceptions,7
 brambling_eco,hold_slack_ns,0.004863
 brambling_eco,period_ns,0.84
 brambling_eco,power_mw,176.723
 brambling_eco,setup_slack_ns,0.027752
 brambling_eco,synth_cells,66491
-brambling_eco,timed_endpoints,96789
+brambling_eco,timed_endpoints,127743
 brambling_eco,wire_length_um,746340
 brambling_lp,bench_beat_rate_gbps,609.52
 brambling_lp,bench_cycles,4416
@@ -64,13 +64,13 @@ brambling_lp,cell_area_um2,12929.4
 brambling_lp,core_area_um2,32895.5
 brambling_lp,die_area_um2,33732.4
 brambling_lp,excepted_endpoints,0
-brambling_lp,exceptions,9
+brambling_lp,exceptions,7
 brambling_lp,hold_slack_ns,0.007446
 brambling_lp,period_ns,0.84
 brambling_lp,power_mw,157.583
 brambling_lp,setup_slack_ns,0.015471
 brambling_lp,synth_cells,66636
-brambling_lp,timed_endpoints,96708
+brambling_lp,timed_endpoints,127646
 brambling_lp,wire_length_um,743248
 brambling_meco,bench_beat_rate_gbps,609.52
 brambling_meco,bench_cycles,4416

@@ -80,6 +80,12 @@ input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
+name = "scan_en"               # lowered after the last shift edge, raised after capture
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "out_*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 1.0]

@@ -9,13 +9,13 @@ brambling,cell_area_um2,12826.8
 brambling,core_area_um2,32895.5
 brambling,die_area_um2,33732.4
 brambling,excepted_endpoints,0
-brambling,exceptions,9
+brambling,exceptions,7
 brambling,hold_slack_ns,0.004854
 brambling,period_ns,0.84
 brambling,power_mw,176.637
 brambling,setup_slack_ns,0.030375
 brambling,synth_cells,67452
-brambling,timed_endpoints,96675
+brambling,timed_endpoints,127591
 brambling,wire_length_um,740025
 brambling_1250,bench_beat_rate_gbps,640
 brambling_1250,bench_cycles,4416
@@ -82,7 +82,7 @@ brambling_meco,cell_area_um2,12826.8
 brambling_meco,core_area_um2,32895.5
 brambling_meco,die_area_um2,33732.4
 brambling_meco,excepted_endpoints,0
-brambling_meco,exceptions,9
+brambling_meco,exceptions,7
 brambling_meco,hold_slack_ns,0.004854
 brambling_meco,meco_cells_added,0
 brambling_meco,meco_cells_moved,0
@@ -92,5 +92,5 @@ brambling_meco,period_ns,0.84
 brambling_meco,power_mw,176.647
 brambling_meco,setup_slack_ns,0.030272
 brambling_meco,synth_cells,66648
-brambling_meco,timed_endpoints,96684
+brambling_meco,timed_endpoints,127600
 brambling_meco,wire_length_um,740861

@@ -36,6 +36,11 @@ lassign $argv raw_name sdc_name mode corner out_name level
 # (run 010). The speed grade's rows are the
 # base's plus the optimism that its views showed with the base's margins,
 # rounded up (run 008): its scan-mode arcs differ by up to 2.5 ps more.
+# The power recovery revision's rows are the base's with the scan modes'
+# hold margin raised by the optimism that its views showed with the
+# base's rows, rounded up (run 015): its scan_en hold arcs on a falling
+# edge were 1.6, 0.9 and 1.0 ps optimistic at SS, TT and FF against its
+# sign-off, and no other arc of it was optimistic.
 #
 #   level           mode     corner  setup  hold  late  early
 set margins {
@@ -57,6 +62,15 @@ set margins {
   brambling_1250  capture  SS       7      7     2     7
   brambling_1250  capture  TT       6      6     1     6
   brambling_1250  capture  FF       6      5     0     6
+  brambling_lp    func     SS       1      7     2     1
+  brambling_lp    func     TT       1      6     1     1
+  brambling_lp    func     FF       1      5     1     1
+  brambling_lp    shift    SS       5      9     2     5
+  brambling_lp    shift    TT       4      7     1     4
+  brambling_lp    shift    FF       4      6     0     4
+  brambling_lp    capture  SS       5      9     2     5
+  brambling_lp    capture  TT       4      7     1     4
+  brambling_lp    capture  FF       4      6     0     4
 }
 
 set found 0

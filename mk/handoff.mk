@@ -61,7 +61,7 @@ handoff_margins_brambling      := brambling
 handoff_margins_brambling_eco  := brambling
 handoff_margins_brambling_meco := brambling
 handoff_margins_brambling_1250 := brambling_1250
-handoff_margins_brambling_lp   := brambling
+handoff_margins_brambling_lp   := brambling_lp
 
 handoff_neighbours_brambling      := constraints/brambling_neighbours.sdc
 handoff_neighbours_brambling_eco  := constraints/brambling_neighbours.sdc

@@ -8,14 +8,15 @@ Brambling-EHP integration notes
 
 Brambling-EHP is the IPv6 extension-header parser of one 400GbE ingress
 port, and the chip holds 16 of them. Each is one flat ASAP7 hard block of
-67,452 synthesized cells (88,398 after layout) and 14 SRAM macros, clocked
-by ``clk`` at 0.840 ns (1.19 GHz). Its ports and behaviour are given in the
-Brambling-EHP interface specification, and its floorplan, clocks and grid
-in the Brambling-EHP implementation plan. Every figure names its run. Run
-3d is the sign-off of the base revision at commit ``5057927``, and run 007
-is release 1.1, whose layouts give the figures of runs 3d and 5c and whose
-``make handoff`` wrote the views of these notes: GDS, LEF, netlist, SPEF,
-the neighbours' SDC, and a Liberty view of each mode at SS, TT and FF.
+67,452 synthesized cells (90,486 after layout, run 015) and 14 SRAM
+macros, clocked by ``clk`` at 0.840 ns (1.19 GHz). Its ports and
+behaviour are given in the Brambling-EHP interface specification, and its
+floorplan, clocks and grid in the Brambling-EHP implementation plan.
+Every figure names its run. Run 3d is the sign-off of the base revision
+at commit ``5057927``, run 007 is release 1.1, and run 015 is release
+1.4, whose ``make handoff`` wrote the views that these notes describe for
+every level: GDS, LEF, netlist, SPEF, the neighbours' SDC, and a Liberty
+view of each mode at SS, TT and FF.
 
 1 Outline and pins
 ==================
@@ -98,7 +99,8 @@ arrival at its port registers, so the edge must reach the ``clk`` pin
 earlier than the neighbours' registers by about the insertion delay. The
 range of that advance is given in the following table for every level,
 from its ``func`` views (``make clock-advance`` on the views of release
-1.3, run 012). The least advance is the largest hold requirement of any data
+1.4, run 015, which gave the first four levels' rows of release 1.3
+again). The least advance is the largest hold requirement of any data
 input: the delay of the sign-off's ``BUFx2_ASAP7_75t_R`` at the ``clk``
 pin, the 10 ps of hold uncertainty and the input's hold arc, less the
 load delay of the same cell driving the input. The most advance is the
@@ -123,6 +125,9 @@ Level               Corner  Least advance (input)       Most advance (output)   
 ``brambling_meco``  SS      266.5 (``scan_in[11]``)     378.8 (``out_end``)            316.3
                     TT      202.2 (``scan_in[11]``)     271.9 (``out_end``)            233.5
                     FF      169.5 (``in_count[2]``)     211.0 (``out_end``)            186.7
+``brambling_lp``    SS      257.0 (``in_valid``)        419.5 (``out_handle[0]``)      319.6
+                    TT      194.7 (``in_valid``)        294.2 (``out_handle[0]``)      235.8
+                    FF      159.7 (``in_valid``)        223.7 (``out_handle[0]``)      188.5
 ==================  ======  ==========================  =============================  =========
 
 An advance that suits every level lies between the largest least advance
@@ -208,9 +213,14 @@ the routed net, and the layout tool's timer, which writes the model,
 differs from the sign-off's by a few ps on some paths. What is left after
 the derates is therefore added to each kind of arc as an explicit margin,
 which ``flow/handoff_liberty_margin.tcl`` holds with its cause. Each
-margin is the largest optimism of any port of either revision before
-margins, rounded up. The margins are given in the following table, in ps
-(setup and hold on inputs, late and early clock to output).
+margin is the largest optimism of any port before margins, rounded up.
+The base's margins, which the ECO and metal-only revisions take, are
+given in the following table, in ps (setup and hold on inputs, late and
+early clock to output). The grade's have 2 ps more setup and early
+margin in ``shift`` and ``capture`` and 1 to 2 ps more hold in
+``func``, and the power recovery revision's have 2 ps more hold at SS
+and 1 ps at TT and FF in ``shift`` and ``capture``, for its ``scan_en``
+hold arcs (run 015).
 
 =======  ======  =====  ====  ====  =====
 Mode     Corner  Setup  Hold  Late  Early
@@ -218,12 +228,12 @@ Mode     Corner  Setup  Hold  Late  Early
 func     SS      1      7     2     1
 func     TT      1      6     1     1
 func     FF      1      5     1     1
-shift    SS      5      7     2     4
-shift    TT      3      6     1     3
-shift    FF      3      5     0     3
-capture  SS      5      7     2     4
-capture  TT      3      6     1     3
-capture  FF      3      5     0     3
+shift    SS      5      7     2     5
+shift    TT      4      6     1     4
+shift    FF      4      5     0     4
+capture  SS      5      7     2     5
+capture  TT      4      6     1     4
+capture  FF      4      5     0     4
 =======  ======  =====  ====  ====  =====
 
 ``make handoff-signoff-compare`` times every view as one cell under the
@@ -233,34 +243,39 @@ driver on the clock port and zero port delays) for all 1,157 ports, both
 checks and both edges, and fails where a view is more than 1 ps
 optimistic. ``make handoff-check`` does the same against the layout tool's
 own flat timing. Differences above 10 ps on the pessimistic side are
-printed with their cause. The figures of run 007 are given in the
-following table.
+printed with their cause. The figures of release 1.4 (run 015) are
+given in the following table, for every mode and corner together.
 
-=======  ======  ===================================  =================================
-Mode     Corner  ``brambling``                        ``brambling_eco``
-=======  ======  ===================================  =================================
-func     SS      -0.2, ``in_data[98]`` setup rise     -0.2, ``in_data[98]`` setup rise
-func     TT      -0.1, ``in_data[73]`` hold fall      -0.1, ``in_data[73]`` hold fall
-func     FF      -0.2, ``in_data[73]`` hold fall      -0.2, ``in_data[73]`` hold fall
-shift    SS      -0.2, ``in_data[73]`` hold rise      -0.2, ``scan_out[14]`` hold fall
-shift    TT      -0.3, ``in_data[73]`` hold fall      -0.2, ``scan_out[1]`` hold fall
-shift    FF      -0.2, ``out_handle[14]`` setup rise  -0.3, ``out_data[64]`` setup rise
-capture  SS      -0.2, ``in_data[73]`` hold rise      -0.2, ``scan_out[14]`` hold fall
-capture  TT      -0.3, ``in_data[73]`` hold fall      -0.2, ``scan_out[1]`` hold fall
-capture  FF      -0.2, ``out_handle[14]`` setup rise  -0.3, ``out_data[64]`` setup rise
-=======  ======  ===================================  =================================
+==================  ===================================================
+Level               Most optimistic arc against sign-off, in ps
+==================  ===================================================
+``brambling``       +0.8, ``in_data[112]`` setup rise, ``shift`` and
+                    ``capture`` SS
+``brambling_eco``   +0.8, ``in_data[112]`` setup rise, ``shift`` and
+                    ``capture`` SS
+``brambling_1250``  +0.5, ``scan_en`` hold fall, ``shift`` and
+                    ``capture`` SS
+``brambling_meco``  +0.8, ``in_data[112]`` setup rise, ``shift`` and
+                    ``capture`` SS
+``brambling_lp``    -0.0, ``scan_en`` hold fall, ``shift`` and
+                    ``capture`` FF
+==================  ===================================================
 
-Each figure is the optimism of the arc that comes closest to the
-sign-off, in ps, with its port, check and edge. Optimism is the view's
-slack less the flat slack, so a negative figure is pessimistic, and no arc
-of either revision is optimistic. Each view of a revision has 4,612 arcs
-on its 1,155 timed ports (41,508 in the nine views), and ``scan_mode`` and ``scan_en``, which every mode
-holds by case analysis, are held alike in the view and in flat timing.
-The only arcs more than 10 ps pessimistic are the hold checks of
-``in_start`` on a falling edge at SS and TT in every mode, up to 18.2 ps
-at SS. Of that, 11.6 ps is the difference between the layout tool's
-timer, which writes the model, and OpenROAD's, and 6.6 ps is the model
-and its margin.
+Optimism is the view's slack less the flat slack, so a negative figure
+is pessimistic, and no arc of any level is more than 1 ps optimistic.
+Each view has 4,612 arcs in ``func`` and 4,616 in ``shift`` and
+``capture``, where ``scan_en`` is timed too (41,532 in the nine views),
+on the 1,155 ports besides the two clocks. ``scan_mode``, held by case
+analysis in every mode, and ``scan_en`` in ``func`` are held alike in the
+view and in flat timing. The arcs more than 10 ps pessimistic are hold
+checks of ``in_valid`` and ``in_start`` in the base, the ECO and the
+metal-only revision, up to 20.8 ps (``in_valid`` falling, SS, scan
+modes), of which 13.3 ps is the difference between the layout tool's
+timer, which writes the model, and OpenROAD's, and 7.6 ps the model and
+its margin; checks of ``in_profile[1]`` and ``in_profile[3]`` in the
+grade, up to 11.1 ps; and checks of ``in_profile[0]`` to
+``in_profile[2]`` and ``in_start`` in the power recovery revision, up to
+15.5 ps.
 
 4 Reset and configuration
 =========================
@@ -301,28 +316,44 @@ the clock mux is a plain AND-OR gate.
 0              1            ``clk``       not used
 =============  ===========  ============  ================================
 
-Every flip-flop is a scan flop (``SDFHx1_ASAP7_75t_L``), and every clock
+Every flip-flop is a scan flop (``SDFHx1`` or ``SDFHx2``), and every clock
 gate lets its flops shift when ``scan_en`` is 1. The chains are stitched in
 the layout, one to each strip of the die from west to east, and in the RTL
-``scan_out`` reads zero. The chains of the base are given in the following
-table, from the scan shift simulation of the final netlist at 4.0 ns, which
-passed (run 3d).
+``scan_out`` reads zero. Each chain's length in flops and its polarity at
+``scan_out`` are given in the following table for every level, from the
+scan shift simulation of that level's final netlist at 4.0 ns, which
+passed (run 015).
 
-==================  ======  =============
-Chains              Flops   At scan_out
-==================  ======  =============
-7 and 15            954     true
-0 to 6, 8 to 14     953     inverted
-==================  ======  =============
+======  ====================  ====================  ====================  ====================  ====================
+Chain   ``brambling``         ``brambling_eco``     ``brambling_1250``    ``brambling_meco``    ``brambling_lp``
+======  ====================  ====================  ====================  ====================  ====================
+0       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+1       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+2       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+3       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+4       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+5       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+6       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+7       960, true             960, true             960, true             960, true             960, true
+8       959, inverted         961, inverted         959, inverted         959, inverted         959, inverted
+9       959, inverted         960, true             959, inverted         959, inverted         959, inverted
+10      959, inverted         961, inverted         959, inverted         959, inverted         959, inverted
+11      959, inverted         961, inverted         959, inverted         959, inverted         959, inverted
+12      959, inverted         960, true             959, inverted         959, inverted         959, inverted
+13      959, inverted         961, inverted         959, inverted         959, inverted         959, inverted
+14      959, inverted         961, inverted         959, inverted         959, inverted         959, inverted
+15      960, true             960, true             960, true             960, true             960, true
+======  ====================  ====================  ====================  ====================  ====================
 
 The scan flop has only an inverted output, and each stage feeds the next
 from it, so every stage inverts. A bit that leaves a chain of *n* flops is
 inverted when *n* is odd, and the *k*-th flop from ``scan_in`` captures
 the bit shifted in, inverted when *k* is even. The tester's
 patterns and expected responses must allow for this. The ``shift`` and
-``capture`` modes each read +2.61 ns of setup slack at SS and +5.4 ps of
-hold slack at FF in the sign-off of the base (run 007). Their budgets and
-views are given in section 3.
+``capture`` modes each read +1.49 ns of setup slack at SS, at the test
+enable of a clock gate fed by ``scan_en``, and +4.9 ps of hold slack at
+FF in the sign-off of the base (run 015). Their budgets and views are
+given in section 3.
 
 6 Supply and IR drop
 ====================
@@ -356,8 +387,8 @@ M9 straps therefore has the remainder, 10.8 mV on ``VDD`` and 6.9 mV on
 TT. Each macro draws its Liberty power plus the specification's figure, 3
 mW per 256x64 table and 2.5 mW per two-port macro, which gave 6.34 mW per
 table and 9.08 mW per head buffer macro in the base (run 3d). Release
-1.4, which will give these figures for all five levels from one clean
-checkout, has not been run.
+1.4 (run 015) passed the check in all five levels; its drop figures were
+not copied from that run.
 
 7 Power
 =======
@@ -369,6 +400,7 @@ power). The four released levels' figures come from release 1.3's
 sign-off (run 012) and the power recovery revision's from its sign-off
 (run 014); the groups of the base come from run 013, a power check of
 the base built again at release 1.3's commit, which gave the same total.
+Release 1.4 (run 015) gave the same five figures.
 Sixteen blocks of the base draw 2.83 W, and sixteen of the power recovery
 revision 2.52 W.
 
@@ -379,8 +411,8 @@ Level               Power      Run
 ``brambling_eco``   176.72 mW  012 (release 1.3)
 ``brambling_1250``  182.97 mW  012 (release 1.3)
 ``brambling_meco``  176.65 mW  012 (release 1.3)
-``brambling_lp``    157.58 mW  014 (whole sign-off, not a
-                               release)
+``brambling_lp``    157.58 mW  014 (whole sign-off), 015
+                               (release 1.4)
 ==================  =========  ===============================
 
 ===================================  =========  =========
@@ -420,8 +452,7 @@ macro. This was not traced path by path.
 The ECO revision ``brambling_eco`` can take the place of the base with no
 change to the chip's floorplan. Its ports, pin positions, outline, supply
 pins and clock tree are those of the base. Its 19 new flip-flops hang on
-existing clock leaves, and they join the existing chains, so five chains
-hold 955 flops and eleven hold 954, with the same inversion rule. Its
+existing clock leaves, and they join the existing chains (section 5). Its
 function differs in one rule: an option whose policy entry reads default
 takes the action coded in bits 7 and 6 of its type, with reasons 11 to 14
 (Brambling-EHP interface specification, section 11). The configuration
@@ -532,7 +563,7 @@ Channels      3         0            54         22.0 um         25 um
 
 Every input of a spare is on its cluster's tie net,
 ``spare_<column>_<row>_low``, and every gate output is open. The spare
-flip-flops are scan flops in the 16 chains (959 and 960 flops a chain)
+flip-flops are scan flops in the 16 chains (section 5)
 and sinks of the ungated clock tree, on leaves that clock no port
 register. They have no reset: a change that needs one gates the block's
 registered reset with a spare gate. The spares take 0.44% of the core,
@@ -638,4 +669,6 @@ Where it differs from the base for the chip:
   cycle only where the captured state reads or writes it.
 * The macro clock pins are clocked at 299.1 to 325.2 ps at SS (the
   base's at 300.6 to 340.3 ps on the same extraction).
-* Its views are built and checked as the base's (run 014).
+* Its views are built and checked as the base's, with 2 ps more hold
+  margin at SS and 1 ps at TT and FF in ``shift`` and ``capture`` for
+  its ``scan_en`` arcs (section 3.1, run 015).

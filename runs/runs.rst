@@ -59,6 +59,11 @@ Run    Commit     Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC    Cell u
 14f    (trial)    lp final    +13.1    0.0      +8.3     -         0      12,929    94,061  014_power_recovery
 14g    (trial)    lp final    +10.1    0.0      +8.3     -         0      12,929    94,061  014_power_recovery
 014    c44e291    lp final    +10.1    0.0      +8.3     -         0      12,929    94,061  014_power_recovery
+015    ba1934b    final       +18.7    0.0      +5.1     -         0      12,827    90,486  015_release
+015    ba1934b    ECO final   +15.9    0.0      +5.1     -         0      12,848    90,668  015_release
+015    ba1934b    1250 final  +18.0    0.0      +8.0     -         0      12,868    92,069  015_release
+015    ba1934b    meco final  +18.6    0.0      +5.1     -         0      12,827    90,486  015_release
+015    ba1934b    lp final    +10.1    0.0      +8.3     -         0      12,929    94,061  015_release
 =====  =========  ==========  =======  =======  =======  ========  =====  ========  ======  =====================
 
 The synthesis figures of run 001 are the synthesis tool's own estimate with
@@ -101,3 +106,12 @@ revision built from its committed settings, whose final DEF equals run
 14g's, with its whole sign-off with ``--record``. Runs 14b and 14e were
 not signed off for timing as a whole; 14e's timing alone read +13.3 ps of
 setup at SS in the sign-off.
+Run 015 is release 1.4: the five levels from a clean checkout with the
+release bars, with ``scan_en`` timed in the scan modes, whose final DEFs
+equal those of runs 012 and 014, and their views. Runs 15a to 15e are
+timing-only sign-offs with ``--record`` of the base, the ECO revision,
+the grade, the metal-only revision and the lp level, which renewed their
+timed endpoints and exceptions in ``runs/signoff.csv`` with ``scan_en``
+timed, and runs 15f to 15j timing-only sign-offs of the same five levels
+without ``--record`` on a later clean build of the same layouts, read by
+the views' comparison with sign-off.
